@@ -1,0 +1,418 @@
+csi_engine specification
+========================
+
+csi_engine is the interference-aware rank and CQI engine of the Currawong-CSI modem. It takes interference residuals and channel estimates for up to 256 resource groups of two PRBs from the channel estimator, and returns one CSI report per input: rank, precoder, wideband CQI and 16 subband CQIs. The modem carries two instances, one per component-carrier group, and this document covers one. It is a flat ASAP7 block of about 52,000 cells and six single-port SRAMs, clocked by core_clk at 1.0625 GHz (941 ps) and by cfg_clk at 250 MHz for the register port.
+
+This document is the specification. The port and register view that verification works from is in the interface specification, and the plan review is kept in the design review record. Every rounding step below is part of the function, and the reference model in model/ follows it bit for bit.
+
+Operation
+---------
+
+A report's input is a stream of 128-bit beats on the est\_ link. It first carries the residual beats of groups 0 to N-1 in order, 12 beats a group, and then the channel beats of the same groups in the same order, 4 beats a group. est_last marks the last channel beat of group N-1. N can be 1 to 256.
+
+For each group the engine:
+
+1. accumulates the 4x4 Hermitian covariance of the 12 residuals,
+2. normalizes it by an even power of two and Cholesky-factors it, and writes the factor to the factor store,
+3. whitens the group's 4x4 channel estimate by forward substitution when it arrives, forms the Gram matrix and writes it to the Gram store,
+4. applies the 32 rank and precoder hypotheses to the Gram matrix, factors each regularized result and derives the MMSE-IRC SINR of each layer,
+5. maps each SINR to mutual information (MI) and adds it into the metric store, per subband, hypothesis and layer.
+
+When every group has been evaluated, the selector picks the hypothesis with the highest total MI, sets the CQI of each subband and of the whole band, and sends the two-beat report on the rpt\_ link. The next report's input is accepted once the selector has read the last metric word of the current one.
+
+Steps 1 to 3 run in the front end on MAC_LANES shared complex multiply-accumulate lanes. Step 4 runs on MAC_LANES hypothesis engines. The residual phase of the next group overlaps the factor of the previous two, and the hypothesis engines start on group 0 as soon as its Gram word is written.
+
+Number formats
+--------------
+
+Unless stated otherwise, data is 16-bit two's complement with 11 fractional bits (Q4.11), complex values are two such words, and accumulators are 40 bits. A complex word packs I in bits 15:0 and Q in bits 31:16.
+
+Two operations recur:
+
+- round(x / 2^s) for s > 0 is round half up: floor((x + 2^(s-1)) / 2^s), on two's complement integers. For s <= 0 it is the exact product x * 2^(-s).
+- sat16(x) limits x to -32768..32767, and satU(x, n) limits x to 0..2^n - 1.
+
+Rounding and saturation are applied to the real and imaginary parts separately. All sums of products are exact integer sums in at least 40 bits, so the order of accumulation is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - residual and channel samples
+     - Q4.11 complex
+     - -16 to 16
+   * - normalized covariance C, factor entries L
+     - Q4.11
+     - 
+   * - pivot D
+     - Q4.11, at least 1 LSB
+     - 2^-11 to 16
+   * - reciprocal diagonal R (in the loop)
+     - U6.10, 16 bits
+     - 0.25 to 45.3
+   * - reciprocal diagonal R' (in the factor word)
+     - U6.8, 14 bits
+     - 
+   * - whitened channel Y
+     - Q6.9 complex
+     - -64 to 64
+   * - Gram G (stored)
+     - Q4.11, at a scale of 2^-6
+     - 
+   * - layer SINR u = log2(1 + SINR)
+     - U4.6, 10 bits
+     - 0 to 15.98
+   * - MI of one layer and group
+     - U4.8, 12 bits
+     - 0 to 8
+   * - metric sums
+     - U8.8, 16 bits
+     - 0 to 128
+   * - hypothesis totals
+     - 24 bits, LSB 2^-8
+     - 
+
+
+Reciprocal square root
+----------------------
+
+The reciprocal square root follows "Low-Complexity Inverse Approximation for Baseband Matrix Operations" (ISRN Signal Processing, 2011), sections 4 and 5, with N = 4. The input is a pivot D, an integer from 1 to 32767 in units of 2^-11. The output is R in U6.10.
+
+1. p is the position of D's leading one (0 to 14), and V = D * 2^(14-p) puts it in 1.14 form (2^14 <= V < 2^15).
+2. a = 11 - p is the count of leading zeros against the binary point. k = floor(a / 2), and a0 = a mod 2 is the parity.
+3. The line index t (0 to 15) is the three bits of V below its leading one, followed by a0 (t = 2 * V[13:11] + a0).
+4. Y = A_t - d1_t * floor(V / 2^e1_t) - d2_t * floor(V / 2^e2_t) - d3_t * floor(V / 2^e3_t), in units of 2^-14, with d in {-1, 0, 1} and e in 1 to 8.
+5. R = satU(round(Y * 2^k / 2^4), 16).
+
+For even a the line approximates 1 / sqrt(V / 2^14), and for odd a it approximates sqrt(2) / sqrt(V / 2^14), over the eighth of [1, 2) that t selects. The coefficients A_t, d_t and e_t are those of the table that model/rsqrt_coefficients.py generates and writes into rtl/rsqrt_coefficients_pkg.sv and model/rsqrt_table.py. For each line the generator takes the chord slope through the segment's end points, searches every combination of three shifted terms for the one whose slope error is least (ties to the fewest non-zero terms, then the smallest shifts), and sets A_t to centre the error band over every V of the segment.
+
+Covariance and normalization
+----------------------------
+
+A residual beat carries r = (r0, r1, r2, r3), antenna a in bits 32a+31:32a. For each group the front end forms the lower triangle of
+
+S_ij = sum over the 12 residuals of r_i * conj(r_j), for i >= j,
+
+exactly, as integers in units of 2^-22 (4 real diagonals and 6 complex entries). S is normalized so that its largest diagonal comes to between 4 and 16:
+
+- Dmax is the largest of S_00 to S_33, p = floor(log2(Dmax)), and p = 0 for Dmax <= 1.
+- t = p - 13 if p - 13 is odd, else t = p - 14. t is odd and lies in -13 to 21.
+- C_ij = sat16(round(S_ij / 2^t)) in Q4.11, so C = S * 2^-k with k = t - 11, an even number from -24 to 10.
+- e = k / 2 (-12 to 5) is kept in the factor word and undone in whitening.
+
+The covariance is defined as the mean of the 12 residual products. The factor of 12 that the sum carries is put back when the Gram matrix is scaled.
+
+Factor
+------
+
+The factor unit Cholesky-factors C = L L^H column by column. For column j = 0 to 3:
+
+- d = C_jj * 2^11 - sum over k < j of abs(L_jk)^2, exact in units of 2^-22.
+- D_j = sat16(round(d / 2^11)). If D_j < 1, it is set to 1 and the group's clamp flag is set. A clamp also sets STATUS.factor_clamp and the report's clamp bit.
+- R_j = rsqrt(D_j) in U6.10.
+- For each row i > j: n = C_ij * 2^11 - sum over k < j of L_ik * conj(L_jk), N = sat16(round(n / 2^11)), and L_ij = sat16(round(N * R_j / 2^10)).
+
+The loop from a pivot D_j to the scaled column L_(j+1..3, j) takes at most 7 cycles (an assertion in factor_unit checks it), so two groups are factored interleaved. The factor word keeps R'_j = satU(round(R_j / 2^2), 14) in U6.8.
+
+Factor word (256 bits, one per group; macro 0 holds bits 127:0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - L10
+   * - 63:32
+     - L20
+   * - 95:64
+     - L21
+   * - 127:96
+     - L30
+   * - 159:128
+     - L31
+   * - 191:160
+     - L32
+   * - 205:192
+     - R'0
+   * - 219:206
+     - R'1
+   * - 233:220
+     - R'2
+   * - 247:234
+     - R'3
+   * - 252:248
+     - e, two's complement
+   * - 253
+     - clamp flag
+   * - 255:254
+     - zero
+
+
+Whitening and Gram
+------------------
+
+A channel beat carries one column c of the group's channel H (c = 0 to 3, the transmit port), with receive antenna a in bits 32a+31:32a. The whiten unit solves L y = h for each column by forward substitution, with L and R' from the group's factor word. For i = 0 to 3:
+
+- s = h_i * 2^9 - sum over k < i of L_ik * y_k, exact in units of 2^-20.
+- T = sat16(round(s / 2^11)) in Q6.9.
+- y_i = sat16(round(T * R'_i / 2^8)) in Q6.9.
+
+The Gram matrix of the whitened columns is G_ab = sum over i of conj(Y_ia) * Y_ib (a >= b), exact in units of 2^-18. With the mean covariance R = S / 12, the true Gram matrix is 12 * 2^-k times this sum, and it is stored at a scale of 2^-6:
+
+Gstored_ab = sat16(round(12 * G_ab / 2^(13 + k)))
+
+in Q4.11, where k = 2e. The diagonal is real. At this scale a per-layer SINR of about 30 dB is held.
+
+Gram word (256 bits, one per group; macro 0 holds bits 127:0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - bits
+     - field
+   * - 15:0
+     - G00
+     - 159:128
+     - G21
+   * - 31:16
+     - G11
+     - 191:160
+     - G30
+   * - 47:32
+     - G22
+     - 223:192
+     - G31
+   * - 63:48
+     - G33
+     - 255:224
+     - G32
+   * - 95:64
+     - G10
+     - 
+     - 
+   * - 127:96
+     - G20
+     - 
+     - 
+
+
+Hypotheses
+----------
+
+The 32 hypotheses are numbered h = 8(r - 1) + i, for rank r = 1 to 4 and precoder i = 0 to 7. Every precoder entry is w^m / sqrt(4r), with w = exp(j pi / 4). The table gives the exponents m of each column over ports 0 to 3, with beam l and co-phase n taken from i. All exponents are taken modulo 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - l, n
+     - columns (exponents over ports 0, 1, 2, 3)
+   * - 1
+     - l = 2 floor(i / 2), n = i mod 2
+     - (0, l, 2n, l + 2n)
+   * - 2
+     - l = i, n = 0
+     - (0, l, 0, l), (0, l, 4, l + 4)
+   * - 3
+     - l = floor(i / 2), n = i mod 2
+     - (0, l, 2n, l + 2n), (0, l + 4, 2n, l + 2n + 4), (0, l, 2n + 4, l + 2n + 4)
+   * - 4
+     - l = floor(i / 2), n = i mod 2
+     - the three of rank 3, then (0, l + 4, 2n + 4, l + 2n)
+
+
+For each pair a >= b of the r layers, with column exponents m_pa and m_qb, the engine adds the Gram entries rotated by w^(m_qb - m_pa):
+
+- E is the sum over all p, q whose difference d = m_qb - m_pa is even of j^(d/2) * G_pq.
+- O is the sum over all p, q with odd d of j^((d-1)/2) * G_pq.
+- X = 256 E + 181 ((O_re - O_im) + j (O_re + O_im)), which multiplies O by w with 1/sqrt(2) taken as 181/256.
+- Geff_ab = sat16(round(X * c_r / 2^s_r)), with (c_r, s_r) = (1, 10), (1, 11), (683, 21) and (1, 12) for ranks 1 to 4. The rank scale 1/(4r) is a shift for ranks 1, 2 and 4, and 683/2048 stands for 1/3 at rank 3.
+
+G_pq for p < q is conj(G_qp). The diagonal Geff_aa is real.
+
+Regularized factor and layer SINR
+---------------------------------
+
+The engine forms A = Geff + 2^-6 I (32 is added to each diagonal entry, with saturation), which is the regularized matrix I + Geff at the Gram scale. A is factored exactly as in the factor unit, with r columns, the same pivot clamp (which sets STATUS.hypothesis_clamp and the report's clamp bit), and R_j in U6.10. The engine then inverts the factor, W = L^-1:
+
+- W_jj = R_j.
+- For i > j: s = 2 L_ij R_j + sum over j < k < i of L_ik W_kj, in units of 2^-22. S = sat16(round(s / 2^11)) and W_ij = sat16(round(-S * R_i / 2^10)) in Q4.11.
+
+The diagonal of A^-1 is Q_k = 4 R_k^2 + sum over i > k of abs(W_ik)^2, in units of 2^-22. With the Gram scale, 1 + SINR_k = 2^6 / (Q_k * 2^-22), so
+
+u_k = log2(1 + SINR_k) = 28 - log2(Q_k).
+
+log2 is taken from the position p of Q_k's leading one and the six bits below it (f, 0 to 63): U_k = 64 (28 - p) - f, limited to 0..1023, is u_k in U4.6. Layers k >= r have U_k = 0. The loop from a pivot to its scaled column takes at most 7 cycles in each engine too, under the same assertion.
+
+MI table and metric store
+-------------------------
+
+The MI of a layer is a 32-segment line fit over u in steps of 0.5: with s = floor(U / 32) and f = U mod 32,
+
+MI = B_s + floor((M_s * f + 16) / 32)
+
+in U4.8, with B_s and M_s from the table that model/mi_table.py generates (rtl/mi_table_pkg.sv and model/mi_values.py). B_s = round(256 mi(s/2)) and M_s = round(256 mi((s+1)/2)) - B_s, for mi(u) = max(0, -log2(2^-u + 2^-8)), which follows log2(1 + SINR) and levels at 8 bits.
+
+Subband b holds groups 16b to 16b + 15. The metric store holds, for each subband b and hypothesis h, four U8.8 sums, one per layer:
+
+M[b][h][k] = sum over the groups g of subband b of MI(U_k(g, h)).
+
+A sum reaches at most 16 * 8 = 128 and needs no saturation, so updates can land in any order. The word of (b, h) is in macro h mod 2 at address 16b + floor(h / 2), with layer k in bits 16k+15:16k. The two macros are read together, and a write goes to the one macro that holds the word. The MI mapper clears the store at the start of each report, during the residual phase, and then adds each result by an in-order read-modify-write with address compare and forwarding, since two engines can update one entry back to back.
+
+Selection and CQI
+-----------------
+
+For each hypothesis the selector forms the 24-bit total T_h = sum over b and k of M[b][h][k]. The best hypothesis is the one with the largest total, and the lowest h among equal totals. Its rank r and precoder i go into the report.
+
+The CQI of a sum S (LSB 2^-8) over n groups at rank r is the largest c in 1 to 15 for which S >= n * r * Theta_c, or 0 if there is none. Theta is the CQI efficiency of the 256QAM table in units of 2^-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - c
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - Theta_c
+     - 39
+     - 97
+     - 225
+     - 378
+     - 490
+     - 616
+     - 699
+     - 851
+     - 999
+     - 1158
+     - 1309
+     - 1422
+     - 1594
+     - 1770
+     - 1896
+
+
+The subband CQI of b uses S = sum over k of M[b][best][k] and n = min(16, max(0, N - 16b)). A subband with no groups has CQI 0. The wideband CQI uses S = T_best and n = N.
+
+Report
+------
+
+A report is two 64-bit beats, rpt_last on the second.
+
+Beat 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - wideband CQI
+   * - 5:4
+     - rank - 1
+   * - 8:6
+     - precoder i
+   * - 16:9
+     - N - 1
+   * - 40:17
+     - T_best
+   * - 41
+     - clamp: a pivot was clamped in this report's factor or hypothesis engines
+   * - 45:42
+     - error code (0 none)
+   * - 47:46
+     - zero
+   * - 55:48
+     - report sequence number, counting from 0 after reset
+   * - 63:56
+     - 0xC5
+
+
+Beat 1 holds the 16 subband CQIs, subband b in bits 4b+3:4b.
+
+An input with an order error gives an error report. Its beat 0 has the error code, the sequence number and 0xC5, N - 1 counted as the groups whose residuals were complete (or 0), and zero elsewhere. Beat 1 is zero.
+
+Stream order and errors
+-----------------------
+
+A beat transfers when est_valid and est_ready are both high at a rising edge of core_clk. est_kind is 0 for a residual beat and 1 for a channel beat. The beats of one report's input must follow these rules, checked in this order on every beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - error
+     - rule broken
+   * - 1
+     - group order
+     - est_group is not the group expected (residual: 0, then each group after 12 beats; channel: 0, then each group after 4 beats)
+   * - 2
+     - kind order
+     - a residual beat after the first channel beat, or a channel beat in the middle of a residual group, or a first channel beat before any residual group
+   * - 3
+     - early or late last
+     - est_last on a beat that is not the 4th of a channel group, or on the 4th beat of channel group N-1 not set, or a channel group beyond N-1
+
+
+The first channel beat fixes N as the count of complete residual groups. On an error, the engine takes no further part of the input: it accepts and drops beats up to and including the next beat with est_last, then sends the error report. STATUS.input_error and the error code are set, and ERROR_COUNT counts up.
+
+After est_last the engine holds est_ready low until the selector has read the last metric word of the report. Beats already in the skid buffer are kept and start the next input.
+
+Registers
+---------
+
+The register port works on cfg_clk and the register file on core_clk. The register map, the access handshake and the outcome of every access that meets a report or a reset are given in the interface specification.
+
+Clocks and resets
+-----------------
+
+core_clk clocks everything except the register port's cfg_clk side. cfg_clk is asynchronous to it. In scan shift both clocks run at 10 ns with scan_en held at 1.
+
+core_rst_n and cfg_rst_n are active low and asynchronous. Each goes through a two-stage synchronizer in its own domain, and the synchronized reset is stretched to at least 16 cycles of that domain (15 ns on core_clk) and resets the domain synchronously. While it is asserted every clock gate of the domain is forced open, so that gated registers see the reset.
+
+A core reset alone clears the whole core domain: the input in progress, the skid buffer, the report in progress and the register file, which returns to its reset values. est_ready and rpt_valid are low from the first core_clk edge of the reset until it ends. The core's reset state crosses to cfg_clk, held for the whole stretched reset, so that at least three cfg_clk edges see it. While the cfg side sees it, every access, pending or new, ends with cfg_error and has no effect.
+
+A cfg reset alone clears the cfg side. cfg_ack is low during it and no request is taken. An access whose request level had already reached the core is completed there, and its acknowledge is not passed on. After its reset each side waits to see the other side's level low before it starts a handshake.
+
+Throughput
+----------
+
+Lane operations per group are 8 per residual (96 for the covariance), about 20 for the factor, 40 for whitening and 32 for the Gram matrix. The factor loop interleaves two groups, so the residual phase is lane bound at about 116 / MAC_LANES cycles a group. Each hypothesis engine averages 14 cycles a hypothesis, takes (group, hypothesis) pairs in order (8 precoders for each rank 1 to 4, rank 1 first), and holds the Gram words of two groups, so it crosses a group boundary without waiting.
+
+The throughput workload sends 256 residual groups and then 256 channel groups with est_valid and rpt_ready held high. It counts from the first accepted beat to the last report beat, and must stay within 160,000 / MAC_LANES cycles. We expect about 256 * 116 / L + 8,192 * 14 / L + 600 cycles for L lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MAC_LANES
+     - 3
+     - 4
+     - 5
+     - 6
+   * - expected cycles
+     - 48,700
+     - 36,700
+     - 29,500
+     - 24,700
+   * - limit
+     - 53,333
+     - 40,000
+     - 32,000
+     - 26,667
+
