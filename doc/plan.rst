@@ -81,12 +81,12 @@ Reciprocal square root
 The reciprocal square root follows "Low-Complexity Inverse Approximation for Baseband Matrix Operations" (ISRN Signal Processing, 2011), sections 4 and 5, with N = 4. The input is a pivot D, an integer from 1 to 32767 in units of 2^-11. The output is R in U6.10.
 
 1. p is the position of D's leading one (0 to 14), and V = D * 2^(14-p) puts it in 1.14 form (2^14 <= V < 2^15).
-2. a = 11 - p is the count of leading zeros against the binary point. k = floor(a / 2), and a0 = a mod 2 is the parity.
+2. a = 11 - p is the count of leading zeros against the binary point. k = floor(a / 2), and a0 = a mod 2 is the parity, both taken towards minus infinity (a = -3 gives k = -2 and a0 = 1).
 3. The line index t (0 to 15) is the three bits of V below its leading one, followed by a0 (t = 2 * V[13:11] + a0).
 4. Y = A_t - d1_t * floor(V / 2^e1_t) - d2_t * floor(V / 2^e2_t) - d3_t * floor(V / 2^e3_t), in units of 2^-14, with d in {-1, 0, 1} and e in 1 to 8.
 5. R = satU(round(Y * 2^k / 2^4), 16).
 
-For even a the line approximates 1 / sqrt(V / 2^14), and for odd a it approximates sqrt(2) / sqrt(V / 2^14), over the eighth of [1, 2) that t selects. The coefficients A_t, d_t and e_t are those of the table that model/rsqrt_coefficients.py generates and writes into rtl/rsqrt_coefficients_pkg.sv and model/rsqrt_table.py. For each line the generator takes the chord slope through the segment's end points, searches every combination of three shifted terms for the one whose slope error is least (ties to the fewest non-zero terms, then the smallest shifts), and sets A_t to centre the error band over every V of the segment.
+For even a the line approximates 1 / sqrt(V / 2^14), and for odd a it approximates sqrt(2) / sqrt(V / 2^14), over the eighth of [1, 2) that t selects. The coefficients A_t, d_t and e_t are those of the table that model/rsqrt_coefficients.py generates and writes into rtl/rsqrt_coefficients_pkg.sv and model/rsqrt_table.py. For each line the generator takes the chord slope through the segment's end points, searches every combination of three shifted terms for the one whose slope error is least, and sets A_t to centre the error band over every V of the segment. Ties go to the fewest non-zero terms, then to the smaller shifts compared in ascending order, then to a positive term. A_t is the midpoint of the largest and smallest exact offset over the 2,048 values of V in the segment, rounded half up. An unused term has d = 0 and e = 1. Over every D, R lies within 0.23% of 1 / sqrt(D * 2^-11).
 
 Covariance and normalization
 ----------------------------
@@ -146,7 +146,7 @@ Factor word (256 bits, one per group; macro 0 holds bits 127:0):
    * - 252:248
      - e, two's complement
    * - 253
-     - clamp flag
+     - clamp flag, set when any of the group's four pivots was clamped
    * - 255:254
      - zero
 
@@ -247,7 +247,7 @@ The diagonal of A^-1 is Q_k = 4 R_k^2 + sum over i > k of abs(W_ik)^2, in units 
 
 u_k = log2(1 + SINR_k) = 28 - log2(Q_k).
 
-log2 is taken from the position p of Q_k's leading one and the six bits below it (f, 0 to 63): U_k = 64 (28 - p) - f, limited to 0..1023, is u_k in U4.6. Layers k >= r have U_k = 0. The loop from a pivot to its scaled column takes at most 7 cycles in each engine too, under the same assertion.
+log2 is taken from the position p of Q_k's leading one and the six bits below it, truncated (f, 0 to 63): U_k = 64 (28 - p) - f, limited to 0..1023, is u_k in U4.6. Layers k >= r have U_k = 0. The loop from a pivot to its scaled column takes at most 7 cycles in each engine too, under the same assertion.
 
 MI table and metric store
 -------------------------
@@ -346,7 +346,7 @@ Beat 0:
 
 Beat 1 holds the 16 subband CQIs, subband b in bits 4b+3:4b.
 
-An input with an order error gives an error report. Its beat 0 has the error code, the sequence number and 0xC5, N - 1 counted as the groups whose residuals were complete (or 0), and zero elsewhere. Beat 1 is zero.
+An input with an order error gives an error report. Its beat 0 has the error code, the sequence number and 0xC5, and in the N - 1 field max(G - 1, 0), where G is the count of groups whose residuals were complete before the failing beat. Every other field, the clamp bit included, is zero, and so is beat 1.
 
 Stream order and errors
 -----------------------
@@ -370,7 +370,7 @@ A beat transfers when est_valid and est_ready are both high at a rising edge of 
      - est_last on a beat that is not the 4th of a channel group, or on the 4th beat of channel group N-1 not set, or a channel group beyond N-1
 
 
-The first channel beat fixes N as the count of complete residual groups. On an error, the engine takes no further part of the input: it accepts and drops beats up to and including the next beat with est_last, then sends the error report. STATUS.input_error and the error code are set, and ERROR_COUNT counts up.
+The expected residual group is a 9-bit count, so a 257th residual group breaks the group rule. The first channel beat fixes N as the count of complete residual groups. On an error, the engine takes no further part of the input: it accepts and drops beats up to and including the next beat with est_last, then sends the error report. If the beat that breaks a rule carries est_last, the input ends with that beat. STATUS.input_error and the error code are set, and ERROR_COUNT counts up.
 
 After est_last the engine holds est_ready low until the selector has read the last metric word of the report. Beats already in the skid buffer are kept and start the next input.
 
