@@ -1,0 +1,22 @@
+# TOOLS
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+THREADS     ?= 4
+
+# SYNTHESIS
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
+
+# LAYOUT STAGES
+# Each stage is one script of flow/, run in batch with the thread count pinned.
+LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log
+
+# SIMULATION AND EQUIVALENCE
+SIM_RUN = $(SIMULATOR) sim
+EQUIV_RUN = $(EQUIVALENCE) --config
+
+# VERSIONS
+# Stage keys hold these, so a new tool release reruns the flow.
+TOOL_VERSIONS = $(shell $(SYNTHESIS) --version | head -1; $(LAYOUT) -version)
