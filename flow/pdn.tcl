@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and an M8 and M9 mesh whose M9 straps are the
+# block's supply pins.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch_m5 -offset [expr {$strap_pitch_m5 / 4}]
+add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset [expr {$strap_pitch_m6 / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays break the kit's cut spacing above M6 and on V8.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM GRID
+# M5 straps across each macro join its M4 supply pins to the M6 straps above.
+define_pdn_grid -macro -cells [list $wide_macro $narrow_macro] -name sram -halo {0 0}
+add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# The SRAM straps end on the south edge, where they would become supply pins too. The block's
+# supply pins are its M9 straps alone.
+foreach net {VDD VSS} {
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M9"} {
+                    odb::dbBPin_destroy $bpin
+                    break
+                }
+            }
+        }
+    }
+}
+
+write_db $::env(RESULTS_DIR)/2_2_pdn.odb
+write_def $::env(RESULTS_DIR)/2_2_pdn.def

@@ -1,0 +1,46 @@
+# KIT
+set site asap7sc7p5t
+set row_height 0.270
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set wide_macro fakeram_256x128
+set narrow_macro fakeram_256x64
+
+# FLOORPLAN
+set utilization 0.54
+set aspect_ratio 1.2
+# Keep-out and macro edges fall on the SRAM pins' M4 track pitch.
+set floorplan_grid 0.048
+set keepout_share 0.25
+set keepout_layers {M1 M2 M3 M4}
+set macro_channel 12.0
+set macro_halo 1.0
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_gap 4.0
+set west_scan_share 0.30
+
+# POWER GRID
+set rail_width 0.018
+set strap_width_m5 0.216
+set strap_pitch_m5 10.8
+set strap_width_m6 0.288
+set strap_pitch_m6 10.8
+set mesh_width 1.6
+set mesh_pitch 25.0
+set sram_strap_width 0.216
+set sram_strap_pitch 4.32
+
+# SCAN
+# Chains 0 to 14 shift on core_clk and chain 15 on cfg_clk.
+set scan_chains {core_clk 15 cfg_clk 1}
+set asynchronous_inputs {core_rst_n cfg_rst_n}
+set scan_leaf_fanout 24
+set scan_trunk_fanout 16
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
