@@ -4,6 +4,7 @@ BUILD        ?= build/$(DESIGN)
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+-include checks.mk
 
 export DESIGN PLATFORM_DIR
 
