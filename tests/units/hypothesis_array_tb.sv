@@ -36,6 +36,7 @@ module hypothesis_array_tb;
   logic [39:0]  expected [MAX_GROUPS * 32];
   bit           seen [MAX_GROUPS * 32];
   string        case_name;
+  string        case_folder;
   int           groups;
   int           stall_percent;
   int           write_gap;
@@ -183,13 +184,14 @@ module hypothesis_array_tb;
     logic [39:0]  sinr;
 
     if (!$value$plusargs("case=%s", case_name)) case_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("gap=%d", write_gap)) write_gap = 0;
     if (!$value$plusargs("abort=%d", abort_after)) abort_after = 0;
     if (!$value$plusargs("clamps=%d", expected_clamps)) expected_clamps = -1;
 
     groups = 0;
-    file = $fopen({"tests/cases/", case_name, ".gram.hex"}, "r");
+    file = $fopen({case_folder, "/", case_name, ".gram.hex"}, "r");
     if (file == 0) begin
       $fatal(1, "no Gram dump for case %s", case_name);
     end
@@ -199,7 +201,7 @@ module hypothesis_array_tb;
     end
     $fclose(file);
     lines = 0;
-    file = $fopen({"tests/cases/", case_name, ".sinr.hex"}, "r");
+    file = $fopen({case_folder, "/", case_name, ".sinr.hex"}, "r");
     if (file == 0) begin
       $fatal(1, "no SINR dump for case %s", case_name);
     end
