@@ -58,9 +58,15 @@ Rounding and saturation are applied to the real and imaginary parts separately. 
    * - whitened channel Y
      - Q6.9 complex
      - -64 to 64
-   * - Gram G (stored)
-     - Q4.11, at a scale of 2^-6
-     - 
+   * - Gram G (stored), off-diagonal
+     - Q4.11 complex, at a scale of 2^-(6 + x)
+     - -16 to 16
+   * - Gram G (stored), diagonal
+     - U4.11, 15 bits, at the same scale
+     - 0 to 16
+   * - Gram block exponent x
+     - 4 bits, unsigned
+     - 0 to 15
    * - layer SINR u = log2(1 + SINR)
      - U4.6, 10 bits
      - 0 to 15.98
@@ -160,11 +166,13 @@ A channel beat carries one column c of the group's channel H (c = 0 to 3, the tr
 - T = sat16(round(s / 2^11)) in Q6.9.
 - y_i = sat16(round(T * R'_i / 2^8)) in Q6.9.
 
-The Gram matrix of the whitened columns is G_ab = sum over i of conj(Y_ia) * Y_ib (a >= b), exact in units of 2^-18. With the mean covariance R = S / 12, the true Gram matrix is 12 * 2^-k times this sum, and it is stored at a scale of 2^-6:
+The Gram matrix of the whitened columns is G_ab = sum over i of conj(Y_ia) * Y_ib (a >= b), exact in units of 2^-18. With the mean covariance R = S / 12, the true Gram matrix is 12 * 2^-k times this sum. It is stored in Q4.11 at a scale of 2^-(6 + x), where x is a block exponent chosen for each group:
 
-Gstored_ab = sat16(round(12 * G_ab / 2^(13 + k)))
+Gstored_ab = round(12 * G_ab / 2^(13 + k + x)), with k = 2e.
 
-in Q4.11, where k = 2e. The diagonal is real. At this scale a per-layer SINR of about 30 dB is held.
+x is the smallest value from 0 to 15 for which every diagonal entry lies in 0..32767 and the real and imaginary parts of every off-diagonal entry lie in -32768..32767. If even x = 15 does not fit, x is 15 and the entries saturate, the diagonals to 0..32767 and the other parts by sat16. At x = 0 the store holds gains up to 1,024 (30 dB), and each step of x doubles that range.
+
+Because the diagonal is real and never negative, it is stored unsigned in 15 bits, and the top bit of each diagonal field holds one bit of x.
 
 Gram word (256 bits, one per group; macro 0 holds bits 127:0):
 
@@ -175,28 +183,36 @@ Gram word (256 bits, one per group; macro 0 holds bits 127:0):
      - field
      - bits
      - field
-   * - 15:0
-     - G00
+   * - 14:0
+     - G00, unsigned
+     - 95:64
+     - G10
+   * - 15
+     - x[0]
+     - 127:96
+     - G20
+   * - 30:16
+     - G11, unsigned
      - 159:128
      - G21
-   * - 31:16
-     - G11
+   * - 31
+     - x[1]
      - 191:160
      - G30
-   * - 47:32
-     - G22
+   * - 46:32
+     - G22, unsigned
      - 223:192
      - G31
-   * - 63:48
-     - G33
+   * - 47
+     - x[2]
      - 255:224
      - G32
-   * - 95:64
-     - G10
+   * - 62:48
+     - G33, unsigned
      - 
      - 
-   * - 127:96
-     - G20
+   * - 63
+     - x[3]
      - 
      - 
 
@@ -238,16 +254,40 @@ G_pq for p < q is conj(G_qp). The diagonal Geff_aa is real.
 Regularized factor and layer SINR
 ---------------------------------
 
-The engine forms A = Geff + 2^-6 I (32 is added to each diagonal entry, with saturation), which is the regularized matrix I + Geff at the Gram scale. A is factored exactly as in the factor unit, with r columns, the same pivot clamp (which sets STATUS.hypothesis_clamp and the report's clamp bit), and R_j in U6.10. The engine then inverts the factor, W = L^-1:
+The hypothesis engines read the diagonal Gram entries as unsigned 15-bit values and x from bits 15, 31, 47 and 63 of the Gram word. The engine forms A = Geff + rho_x I, which is the regularized matrix I + Geff at the Gram scale of 2^-(6 + x). rho_x = round(32 / 2^x) is added to each diagonal entry, with saturation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7 to 15
+   * - rho_x
+     - 32
+     - 16
+     - 8
+     - 4
+     - 2
+     - 1
+     - 1
+     - 0
+
+The identity term is exact up to x = 5. It is doubled at x = 6 and rounds to zero above. A is factored exactly as in the factor unit, with r columns, the same pivot clamp (which sets STATUS.hypothesis_clamp and the report's clamp bit), and R_j in U6.10. The engine then inverts the factor, W = L^-1:
 
 - W_jj = R_j.
 - For i > j: s = 2 L_ij R_j + sum over j < k < i of L_ik W_kj, in units of 2^-22. S = sat16(round(s / 2^11)) and W_ij = sat16(round(-S * R_i / 2^10)) in Q4.11.
 
-The diagonal of A^-1 is Q_k = 4 R_k^2 + sum over i > k of abs(W_ik)^2, in units of 2^-22. With the Gram scale, 1 + SINR_k = 2^6 / (Q_k * 2^-22), so
+The diagonal of A^-1 is Q_k = 4 R_k^2 + sum over i > k of abs(W_ik)^2, in units of 2^-22. With the Gram scale, 1 + SINR_k = 2^(6 + x) / (Q_k * 2^-22), so
 
-u_k = log2(1 + SINR_k) = 28 - log2(Q_k).
+u_k = log2(1 + SINR_k) = 28 + x - log2(Q_k).
 
-log2 is taken from the position p of Q_k's leading one and the six bits below it, truncated (f, 0 to 63): U_k = 64 (28 - p) - f, limited to 0..1023, is u_k in U4.6. Layers k >= r have U_k = 0. The loop from a pivot to its scaled column takes at most 7 cycles in each engine too, under the same assertion.
+log2 is taken from the position p of Q_k's leading one and the six bits below it, truncated (f, 0 to 63): U_k = 64 (28 + x - p) - f, limited to 0..1023, is u_k in U4.6. Layers k >= r have U_k = 0. The loop from a pivot to its scaled column takes at most 7 cycles in each engine too, under the same assertion.
 
 MI table and metric store
 -------------------------

@@ -8,6 +8,7 @@ RESIDUALS = 12
 HYPOTHESES = 32
 SUBBANDS = 16
 SUBBAND_GROUPS = 16
+GRAM_BLOCK_MAX = 15
 MARKER = 0xC5
 RANK_SCALE = {1: (1, 10), 2: (1, 11), 3: (683, 21), 4: (1, 12)}
 THETA = (39, 97, 225, 378, 490, 616, 699, 851, 999, 1158, 1309, 1422, 1594, 1770, 1896)
@@ -182,10 +183,9 @@ def whiten(word, columns):
     return whitened
 
 
-def gram(whitened, exponent):
-    """Stored Gram matrix, lower triangle in Q4.11 at a scale of 2^-6."""
-    stored = {}
-    shift = 13 + 2 * exponent
+def gram_sums(whitened):
+    """Lower triangle of the whitened Gram matrix, exact in units of 2^-18."""
+    sums = {}
     for a in range(ANTENNAS):
         for b in range(a + 1):
             re = 0
@@ -194,14 +194,43 @@ def gram(whitened, exponent):
                 product = multiply(conjugate(whitened[i][a]), whitened[i][b])
                 re += product[0]
                 im += product[1]
-            stored[a, b] = round_sat((12 * re, 12 * im), shift)
-    return stored
+            sums[a, b] = (re, im)
+    return sums
 
 
-def gram_word(stored):
+def gram_fits(stored):
+    for (a, b), (re, im) in stored.items():
+        if a == b and not 0 <= re <= 32767:
+            return False
+        if a != b and not (-32768 <= re <= 32767 and -32768 <= im <= 32767):
+            return False
+    return True
+
+
+def gram(whitened, exponent):
+    """Stored Gram matrix (lower triangle, Q4.11 at a scale of 2^-(6 + x)) and its block exponent x."""
+    sums = gram_sums(whitened)
+    for block in range(GRAM_BLOCK_MAX + 1):
+        shift = 13 + 2 * exponent + block
+        stored = {key: (round_shift(12 * re, shift), round_shift(12 * im, shift)) for key, (re, im) in sums.items()}
+        if gram_fits(stored):
+            return stored, block
+
+    # Saturate at the largest exponent
+    for key, (re, im) in stored.items():
+        if key[0] == key[1]:
+            stored[key] = (sat_unsigned(re, 15), 0)
+        else:
+            stored[key] = (sat16(re), sat16(im))
+    return stored, GRAM_BLOCK_MAX
+
+
+def gram_word(stored, block):
+    """Diagonals in bits 14:0 of their fields, with bit i of the block exponent in bit 15 of field i."""
     word = 0
     for index in range(ANTENNAS):
-        word |= (stored[index, index][0] & 0xFFFF) << (16 * index)
+        field = (stored[index, index][0] & 0x7FFF) | (((block >> index) & 1) << 15)
+        word |= field << (16 * index)
     for index, key in enumerate(LOWER_ORDER):
         word |= pack_complex(stored[key]) << (64 + 32 * index)
     return word
@@ -209,11 +238,14 @@ def gram_word(stored):
 
 def unpack_gram(word):
     stored = {}
+    block = 0
     for index in range(ANTENNAS):
-        stored[index, index] = (signed16(word >> (16 * index)), 0)
+        field = (word >> (16 * index)) & 0xFFFF
+        stored[index, index] = (field & 0x7FFF, 0)
+        block |= (field >> 15) << index
     for index, key in enumerate(LOWER_ORDER):
         stored[key] = unpack_complex(word >> (64 + 32 * index))
-    return stored
+    return stored, block
 
 
 # HYPOTHESES
@@ -285,20 +317,21 @@ def effective_gram(stored, h, rank_scale=RANK_SCALE):
 
 # REGULARIZED FACTOR, INVERSE AND LAYER SINR
 
-def log_sinr(q):
+def log_sinr(q, block):
     position = q.bit_length() - 1
     if position >= 6:
         fraction = (q >> (position - 6)) & 63
     else:
         fraction = (q << (6 - position)) & 63
-    return sat_unsigned(64 * (28 - position) - fraction, 10)
+    return sat_unsigned(64 * (28 + block - position) - fraction, 10)
 
 
-def layer_sinr(effective, rank):
+def layer_sinr(effective, rank, block):
     """U_k (U4.6) of the four layers and the number of clamped pivots."""
+    identity = round_shift(32, block)
     regularized = dict(effective)
     for a in range(rank):
-        regularized[a, a] = (sat16(effective[a, a][0] + 32), effective[a, a][1])
+        regularized[a, a] = (sat16(effective[a, a][0] + identity), effective[a, a][1])
     lower, reciprocal, clamps = factor(regularized, rank)
 
     inverse = {}
@@ -317,7 +350,7 @@ def layer_sinr(effective, rank):
         q = 4 * reciprocal[k] * reciprocal[k]
         for i in range(k + 1, rank):
             q += magnitude_squared(inverse[i, k])
-        result[k] = log_sinr(q)
+        result[k] = log_sinr(q, block)
     return result, clamps
 
 
@@ -403,13 +436,13 @@ def evaluate(residual_groups, channel_groups, rank_scale=RANK_SCALE):
 
         # Whitening and Gram
         columns = [unpack_antennas(data) for data in channel_groups[g]]
-        stored = gram(whiten(word, columns), exponent)
-        report.gram_words.append(gram_word(stored))
+        stored, block = gram(whiten(word, columns), exponent)
+        report.gram_words.append(gram_word(stored, block))
 
         # Hypotheses and metric sums
-        stored = unpack_gram(report.gram_words[-1])
+        stored, block = unpack_gram(report.gram_words[-1])
         for h in range(HYPOTHESES):
-            result, clamps = layer_sinr(effective_gram(stored, h, rank_scale), hypothesis_rank(h))
+            result, clamps = layer_sinr(effective_gram(stored, h, rank_scale), hypothesis_rank(h), block)
             report.sinr_words.append(sinr_word(result))
             clamped |= clamps > 0
             for k in range(ANTENNAS):

@@ -33,9 +33,12 @@ def write_reports(name, reports):
     write_lines(f"{name}.out.hex", lines)
 
 
-def write_dumps(name, report):
+def write_store_dumps(name, report):
     write_lines(f"{name}.factor.hex", [f"{word:064x}" for word in report.factor_words])
     write_lines(f"{name}.gram.hex", [f"{word:064x}" for word in report.gram_words])
+
+
+def write_result_dumps(name, report):
     write_lines(f"{name}.sinr.hex", [f"{word:010x}" for word in report.sinr_words])
     metric = []
     for b in range(model.SUBBANDS):
@@ -324,14 +327,15 @@ CASE_LIST = [
 ]
 
 
-def make_case(name, build, seed, dumps):
+def make_case(name, build, seed, results):
     inputs = build(np.random.default_rng(seed))
     beats = [beat for stream in inputs for beat in stream]
     reports = model.run_detail(beats)
     write_stream(name, beats)
     write_reports(name, reports)
-    if dumps:
-        write_dumps(name, reports[-1])
+    write_store_dumps(name, reports[-1])
+    if results:
+        write_result_dumps(name, reports[-1])
     return reports
 
 
@@ -343,9 +347,9 @@ def main(names):
     CASES.mkdir(parents=True, exist_ok=True)
     if not names or "rsqrt" in names:
         make_rsqrt()
-    for name, build, seed, dumps in CASE_LIST:
+    for name, build, seed, results in CASE_LIST:
         if not names or name in names:
-            make_case(name, build, seed, dumps)
+            make_case(name, build, seed, results)
 
 
 if __name__ == "__main__":

@@ -154,6 +154,106 @@ def test_layer_sinr_follows_floating_point():
     assert max(errors) < 0.2
 
 
+# GRAM BLOCK EXPONENT
+
+def case_groups(beats):
+    residuals = {}
+    channels = {}
+    for _, kind, group, data in beats:
+        (channels if kind else residuals).setdefault(group, []).append(data)
+    return [(residuals[g], channels[g]) for g in sorted(channels)]
+
+
+def expected_gram_word(factor_word, channel_words):
+    exponent = model.unpack_factor(factor_word)[2]
+    whitened = model.whiten(factor_word, [model.unpack_antennas(word) for word in channel_words])
+    sums = {}
+    for a in range(model.ANTENNAS):
+        for b in range(a + 1):
+            products = [model.multiply(model.conjugate(whitened[i][a]), whitened[i][b]) for i in range(model.ANTENNAS)]
+            sums[a, b] = (12 * sum(z[0] for z in products), 12 * sum(z[1] for z in products))
+
+    for block in range(16):
+        shift = 13 + 2 * exponent + block
+        entries = {key: (model.round_shift(re, shift), model.round_shift(im, shift)) for key, (re, im) in sums.items()}
+        diagonal = [entries[i, i][0] for i in range(model.ANTENNAS)]
+        parts = [part for (a, b), z in entries.items() if a != b for part in z]
+        if max(diagonal) <= 32767 and -32768 <= min(parts) and max(parts) <= 32767:
+            break
+    else:
+        entries = {(a, b): (min(re, 32767), 0) if a == b else (model.sat16(re), model.sat16(im))
+                   for (a, b), (re, im) in entries.items()}
+
+    word = 0
+    for i in range(model.ANTENNAS):
+        word |= (entries[i, i][0] | (((block >> i) & 1) << 15)) << (16 * i)
+    for index, key in enumerate(model.LOWER_ORDER):
+        word |= model.pack_complex(entries[key]) << (64 + 32 * index)
+    return word, block
+
+
+def test_gram_words_follow_block_exponent_rule():
+    blocks = set()
+    for name in ("workload", "sinr30", "rank1", "tiny", "zero", "gram_max", "random_3"):
+        beats = read_stream(name)
+        report = model.run_detail(beats)[-1]
+        for g, (_, channel_words) in enumerate(case_groups(beats)):
+            word, block = expected_gram_word(report.factor_words[g], channel_words)
+            assert report.gram_words[g] == word, (name, g)
+            blocks.add(block)
+    assert {0, 1, 2, 3, 4, 5, 15} <= blocks
+
+
+def test_sinr30_layers_follow_floating_point():
+    beats = read_stream("sinr30")
+    report = model.run_detail(beats)[-1]
+    errors = []
+    for g, (residual_words, channel_words) in enumerate(case_groups(beats)):
+        reference = float_layer_bits(residual_words, channel_words)
+        for h in range(model.HYPOTHESES):
+            values = layer_values(report.sinr_words[g * 32 + h])
+            errors += [values[k] / 64.0 - bits for k, bits in enumerate(reference[h])]
+            if (g, h) == (5, 1):
+                assert abs(reference[h][0] - 10.05) < 0.01
+                assert abs(values[0] / 64.0 - reference[h][0]) < 0.2
+    assert min(errors) > -0.5
+    assert max(errors) < 0.2
+
+
+def test_workload_layers_are_not_lost_to_gram_saturation():
+    beats = read_stream("workload")
+    report = model.run_detail(beats)[-1]
+    errors = []
+    for g, (residual_words, channel_words) in enumerate(case_groups(beats)):
+        reference = float_layer_bits(residual_words, channel_words)
+        for h in range(model.HYPOTHESES):
+            values = layer_values(report.sinr_words[g * 32 + h])
+            errors += [values[k] / 64.0 - bits for k, bits in enumerate(reference[h])]
+    assert len(errors) == 20480
+    assert sum(error < -0.5 for error in errors) <= 20
+    assert min(errors) > -1.0
+
+
+@pytest.mark.parametrize("block", range(6))
+def test_layer_sinr_does_not_depend_on_block_exponent(block):
+    gains = np.array([[1000, 5 - 3j], [5 + 3j, 3]])
+    reference = -np.log2(np.real(np.diag(np.linalg.inv(np.eye(2) + gains))))
+    step = 32 >> block
+    effective = {(0, 0): (1000 * step, 0), (1, 0): (5 * step, 3 * step), (1, 1): (3 * step, 0)}
+    result, clamps = model.layer_sinr(effective, 2, block)
+    assert clamps == 0
+    for value, bits in zip(result, reference):
+        assert -0.02 < value / 64.0 - bits < 0.11
+
+
+@pytest.mark.parametrize("block", range(16))
+def test_regularization_follows_block_exponent(block):
+    result, clamps = model.layer_sinr({(0, 0): (0, 0)}, 1, block)
+    assert clamps == int(block >= 7)
+    if block <= 5:
+        assert result[0] < 8
+
+
 # PIVOT CLAMP AND RANK-1 COVARIANCE
 
 def test_zero_covariance_clamps_every_pivot():

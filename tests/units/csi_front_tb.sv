@@ -134,7 +134,6 @@ module csi_front_tb;
   logic [255:0] factor_written [256];
   int           beat_count;
   int           report_count;
-  bit           have_dumps;
   int           gap_percent;
   int           reset_at;
   int           dump_file;
@@ -266,7 +265,7 @@ module csi_front_tb;
     if (!reset && gram_wr_req && gram_wr_grant) begin
       check(gram_wr_addr == gram_count[7:0], $sformatf("Gram word %0d written while gram_count is %0d",
             gram_wr_addr, gram_count));
-      if (have_dumps && report_index == report_count - 1) begin
+      if (report_index == report_count - 1) begin
         check(gram_wr_data === gram_expected[gram_wr_addr],
               $sformatf("Gram word %0d: %h, expected %h", gram_wr_addr, gram_wr_data, gram_expected[gram_wr_addr]));
       end
@@ -294,6 +293,67 @@ module csi_front_tb;
       end
     end
   end
+
+  // BLOCK EXPONENT CHOICE
+  // The whiten unit's exponent logic is swept by forcing its inputs, because the case files reach only
+  // x = 0 to 5 and 15.
+  logic [34:0]       sweep_largest;
+  logic signed [4:0] sweep_exponent;
+  logic signed [6:0] sweep_fit;
+
+  function automatic int fit_reference(longint value);
+    longint rounded;
+    for (int shift = -15; shift <= 22; shift++) begin
+      rounded = (shift <= 0) ? (value <<< -shift) : ((value + (64'sd1 <<< (shift - 1))) >>> shift);
+      if (rounded <= 32767) begin
+        return shift;
+      end
+    end
+    return 23;
+  endfunction
+
+  task automatic check_fit(longint value);
+    sweep_largest = value[34:0];
+    #1;
+    check(int'(u_dut.u_whiten.fit_next) == fit_reference(value),
+          $sformatf("fit shift of %0d: %0d, expected %0d", value, u_dut.u_whiten.fit_next, fit_reference(value)));
+  endtask
+
+  task automatic check_exponent_choice();
+    int expected;
+
+    force u_dut.u_whiten.largest = sweep_largest;
+    for (int length = 0; length <= 35; length++) begin
+      check_fit((64'sd1 <<< length) - 1);
+      if (length < 35) begin
+        check_fit(64'sd1 <<< length);
+      end
+      if (length >= 16) begin
+        check_fit((64'sd65535 <<< (length - 16)) - 1);
+        check_fit(64'sd65535 <<< (length - 16));
+      end
+    end
+    for (int index = 0; index < 2000; index++) begin
+      check_fit(longint'({$urandom, $urandom} >> (29 + $urandom_range(35))));
+    end
+    release u_dut.u_whiten.largest;
+
+    force u_dut.u_whiten.exponent = sweep_exponent;
+    force u_dut.u_whiten.fit = sweep_fit;
+    for (int exponent = -12; exponent <= 5; exponent++) begin
+      for (int fit = -15; fit <= 21; fit++) begin
+        sweep_exponent = 5'(exponent);
+        sweep_fit      = 7'(fit);
+        #1;
+        expected = fit - 11 - 2 * exponent;
+        expected = (expected < 0) ? 0 : (expected > 15) ? 15 : expected;
+        check(int'(u_dut.u_whiten.block_next) == expected, $sformatf("x for shift %0d and e %0d: %0d, expected %0d",
+              fit, exponent, u_dut.u_whiten.block_next, expected));
+      end
+    end
+    release u_dut.u_whiten.exponent;
+    release u_dut.u_whiten.fit;
+  endtask
 
   // TEST
   initial begin
@@ -335,20 +395,16 @@ module csi_front_tb;
       $fatal(1, "case %s has no input beats or no reports", case_name);
     end
 
-    // The factor and Gram dumps are checked whenever the case has them, and +dumps requires them.
-    dump_file  = $fopen({case_dir, "/", case_name, ".factor.hex"}, "r");
-    have_dumps = dump_file != 0;
-    if (have_dumps) begin
-      $fclose(dump_file);
-    end else if ($test$plusargs("dumps")) begin
+    // Every case has factor and Gram dumps of its last report.
+    dump_file = $fopen({case_dir, "/", case_name, ".factor.hex"}, "r");
+    if (dump_file == 0) begin
       $fatal(1, "case %s has no factor dump", case_name);
     end
-    if (have_dumps) begin
-      $readmemh({case_dir, "/", case_name, ".factor.hex"}, factor_expected);
-      $readmemh({case_dir, "/", case_name, ".gram.hex"}, gram_expected);
-      if ($isunknown(factor_expected[0]) || $isunknown(gram_expected[0])) begin
-        $fatal(1, "case %s has no factor or Gram dump", case_name);
-      end
+    $fclose(dump_file);
+    $readmemh({case_dir, "/", case_name, ".factor.hex"}, factor_expected);
+    $readmemh({case_dir, "/", case_name, ".gram.hex"}, gram_expected);
+    if ($isunknown(factor_expected[0]) || $isunknown(gram_expected[0])) begin
+      $fatal(1, "case %s has no factor or Gram dump", case_name);
     end
 
     cycle              = 0;
@@ -358,6 +414,7 @@ module csi_front_tb;
     loop_longest       = 0;
     first_channel_seen = 0;
     reset              = 1'b1;
+    check_exponent_choice();
     repeat (20) @(posedge clk);
     reset <= 1'b0;
 
@@ -387,13 +444,11 @@ module csi_front_tb;
     check(next_beat == beat_count, $sformatf("%0d of %0d beats taken", next_beat, beat_count));
 
     // Factor words of the last report.
-    if (have_dumps) begin
-      for (int group = 0; group < expected_groups; group++) begin
-        check(factor_written[group] === factor_expected[group],
-              $sformatf("factor word %0d: %h, expected %h", group, factor_written[group], factor_expected[group]));
-      end
-      check(int'(gram_count) == expected_groups, $sformatf("gram_count %0d, expected %0d", gram_count, expected_groups));
+    for (int group = 0; group < expected_groups; group++) begin
+      check(factor_written[group] === factor_expected[group],
+            $sformatf("factor word %0d: %h, expected %h", group, factor_written[group], factor_expected[group]));
     end
+    check(int'(gram_count) == expected_groups, $sformatf("gram_count %0d, expected %0d", gram_count, expected_groups));
 
     $display("%s: lanes %0d, beats %0d, reports %0d, factor loop %0d cycles", case_name, MAC_LANES, beat_count,
              report_count, loop_longest);

@@ -378,6 +378,9 @@ module report_back_tb;
     input_error_code = 4'd0;
   endtask
 
+  // Clamp pulses are random except where a case file fixes the report's clamp bit.
+  bit random_clamps = 1'b1;
+
   // Sends the results in order[], with input_done after done_after of them.
   task automatic send_results(int done_after, int code);
     int index = 0;
@@ -392,7 +395,7 @@ module report_back_tb;
         result_group = 8'(order[index] / 32);
         result_hyp = 5'(order[index] % 32);
         result_sinr = sinr[order[index]];
-        if ($urandom_range(63) == 0) begin
+        if (random_clamps && $urandom_range(63) == 0) begin
           hypothesis_clamp = 1'b1;
         end
       end
@@ -439,10 +442,18 @@ module report_back_tb;
   task automatic normal_report(string name, int groups, bit by_entry, bit from_file);
     logic [64:0] beats [2];
     int done_after;
+    bit inject_clamp;
     make_order(groups, by_entry);
+    if (from_file) begin
+      file_report(name, 0, beats);
+      inject_clamp = beats[0][41];
+    end else begin
+      inject_clamp = 1'($urandom_range(1));
+    end
+    random_clamps = !from_file;
     pulse_begin();
     repeat ($urandom_range(20)) @(negedge clk);
-    if ($urandom_range(1)) begin
+    if (inject_clamp) begin
       factor_clamp = 1'b1;
       @(negedge clk);
       factor_clamp = 1'b0;
