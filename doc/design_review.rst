@@ -103,3 +103,45 @@ The plan was read against the requirements in three passes before design work st
      - Reciprocal diagonals are unsigned with six integer bits: U6.10 in the factor loop and U6.8 in the factor word.
      - Bench case colored against the model.
      - open
+   * - R16
+     - The stored Gram matrix is clipped entry by entry at 16 once a whitened port gain passes about 30 dB, which makes it indefinite. In the workload case 20 of 256 groups saturated and 5.7% of layer results came out more than 0.5 bit low (sinr30, group 5, hypothesis 1 read U = 0 against 10.05 bits).
+     - high
+     - The Gram word carries a block exponent x in the top bits of its diagonals, chosen so that the largest diagonal fits, and the hypothesis engines scale the regularization and the layer SINR by it (specification, "Whitening and Gram").
+     - The model's tests against a floating-point reference (results more than 0.5 bit low fall to 4 of 20,480), the front-end bench on every case, and the top-level bench.
+     - fixed in the model and RTL
+   * - R17
+     - Under strong interference the reciprocal square root's error (up to 0.23%) is magnified in the Cholesky Schur complement by the interference-to-noise ratio. In the workload, group 240 (about 27 dB) reads up to 3.4 bits high on one layer.
+     - medium
+     - None in the arithmetic: the reference method is the required definition of the reciprocal square root, and the 7-cycle factor loop leaves no room for a refinement step. The limit is stated in the specification.
+     - The model's error figures by interference-to-noise ratio.
+     - open, accepted limit
+   * - R18
+     - The log2 line fit and the truncation of its fraction overstate u by 0 to 0.10 bit (mean 0.065), which in the workload changes the chosen hypothesis from 20 to 22 against an exact log2.
+     - low
+     - None yet. A constant correction of about 0.06 bit would centre the error.
+     - The model's comparison with an exact log2.
+     - open
+   * - R19
+     - A rank-4 hypothesis needs 96 real multiplies, so an engine that averages 14 cycles a hypothesis needs about 2.7 multiplies a cycle. The plan's 4,750 cells an engine cannot hold that, and the block comes to about 102,000 cells at 3 lanes against the planned 52,000.
+     - medium
+     - MAC_LANES is set to 3, the value nearest the planned size. The engines share their Gram banks. The size bar of sign-off (1.5 times the locked 104,000) still holds.
+     - Run r02 (cells by unit at 3 and 4 lanes).
+     - open
+   * - R20
+     - At 6 lanes each lane owns fixed covariance entries, so one residual takes at least 2 cycles and the residual phase does not scale as 116 / MAC_LANES. The report time is about 27,650 cycles against the limit of 26,667.
+     - medium
+     - None at the chosen 3 lanes, which meet their limit. 6 lanes would need lane operations that span two residual beats.
+     - The front-end bench at 3 to 6 lanes and the top-level workload run.
+     - open, listed miss at 6 lanes
+   * - R21
+     - The Gram block exponent keeps the largest Gram entry below 16, but a rank-1 beam gain can make Geff up to about four times the largest diagonal, so Geff saturates (14 of 8,192 workload hypotheses, down to -0.7 bit). At x of 6 or more one LSB of the stored Gram is worth 2^(x-5) in SINR, so weak layers read high.
+     - low
+     - None yet.
+     - The model's analysis. No case reaches x from 6 to 14, which the front-end bench covers only by forcing the exponent logic.
+     - open
+   * - R22
+     - A core_rst_n pulse shorter than about one core_clk period can be missed by the synchronizer, and a write acknowledged just before a core reset is erased by it. LAST_REPORT_0 to 3 are four reads, so a report sent between them mixes two reports.
+     - low
+     - The interface specification asks for reset pulses of at least two cycles of the domain's clock, states that a core reset erases every register, and tells software to read LAST_REPORT_1 again to check the sequence number.
+     - The register block's unit test.
+     - documented
