@@ -456,3 +456,90 @@ The throughput workload sends 256 residual groups and then 256 channel groups wi
      - 32,000
      - 26,667
 
+
+Accuracy
+--------
+
+The fixed-point engine follows the floating-point MMSE-IRC SINR closely over the design range, with two limits that the arithmetic keeps:
+
+- The reciprocal square root is within 0.23%. In the Cholesky Schur complement its error is magnified by the interference-to-noise ratio of the group, so a group with interference about 27 dB above the noise can read up to 3.4 bits high on one layer. Below a ratio of 30 (15 dB) the error stays under 0.35 bit.
+- The log2 line and the truncation of its fraction overstate u by 0 to 0.10 bit, 0.065 bit on average.
+
+In the workload case 74 of 20,480 layer results are more than 0.5 bit from floating point, 70 of them high and all from the first limit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - cells at 3 lanes
+   * - stream_input
+     - skid buffer at the west edge, beat decode, order and error checks
+     - 1,057
+   * - covariance_set
+     - three working sets of ten 40-bit complex entries, one filling while two are factored
+     - 10,418
+   * - mac_array
+     - MAC_LANES complex multiply-accumulate lanes with operand broadcast and 40-bit accumulators
+     - 12,791
+   * - front_sequencer
+     - lane schedule for covariance, factor, whitening and Gram, with clock enables a cycle early
+     - 962
+   * - factor_unit, rsqrt_unit
+     - Cholesky column loop with two groups interleaved, writes the factor store
+     - 3,402
+   * - whiten_unit
+     - forward substitution, Gram products and block exponent, writes the Gram store
+     - 8,012
+   * - hypothesis_dispatch
+     - reads each Gram word once, holds two groups' words for the engines, hands out pairs in order
+     - 1,325
+   * - hypothesis_engine x MAC_LANES
+     - Geff by adds, regularized rank-r factor, inverse and layer SINR, up to three pairs in flight
+     - 18,400 to 18,900 each
+   * - mi_mapper
+     - MI table, metric store clear and read-modify-write with forwarding
+     - 1,482
+   * - selector, report_control, report_formatter
+     - best total, CQI search, report state and the 66 rpt\_ output registers
+     - 2,390
+   * - register_port, register_file
+     - cfg_clk side, four-phase crossing, registers on core_clk
+     - 1,267
+   * - sram_pair x 3
+     - store wrappers with the read registers beside the macros
+     - 2,626
+
+The whole block synthesizes to about 102,000 cells at 3 lanes and 122,000 at 4 (runs r02 and r03), against the 52,000 that the plan estimated. MAC_LANES is 3, the accepted value nearest that size. The block is flat, with one level, so no timing or IR budget is shared with a lower level.
+
+Clocking and timing budgets
+---------------------------
+
+core_clk has a period of 941 ps. Less 28 ps of setup uncertainty, about 40 ps of clock-to-output and 30 ps of setup, and 5% late derate, about 800 ps are left for logic between registers. Multipliers take two stages and the reciprocal square root three. The SRAM read (218 ps, derated by 10% on its typical-only view) lands in the store wrapper's read register beside the macro, and the data reach the lanes a cycle later.
+
+Port budgets count from the mean clock arrival at the registers. An estimator input arrives 425 ps after the edge, which leaves about 440 ps to the input register at the west edge. A report output leaves 520 ps for the outside, so the 66 output registers at the north edge have about 290 ps after clock-to-output. rpt_ready is the exception to registering at the edge: it selects between the held and the next beat of those registers through one mux level, with about 330 ps left after its 520 ps input budget. cfg_clk has 4 ns and its ports 1.6 ns each way.
+
+Every crossing between the clocks is a level through a two-stage synchronizer, or a held bus qualified by one, and is constrained as a maximum delay of one core_clk period without clock latency. Hold is uncertain by 8 ps on both clocks, and hold is timed at FF as well as SS.
+
+Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. Of 14,736 registers at 3 lanes, all but about 100 in the cfg_clk side of the register port and the est_ready path are behind a gate.
+
+Floorplan
+---------
+
+The die is sized from the synthesized cells, flops counted as their scan twins, plus the 7,022 um2 of the six SRAMs, at 54% utilization over the whole core and an aspect of 1.2:1. At 3 lanes that is 15,127 um2 of cells and a die of 221.9 x 185.0 um (run r03).
+
+- Keep-out: the south-east square, a quarter of the east edge on a side (46.2 um), with no rows and a routing blockage on M1 to M4. Power straps on M5 and above may cross it.
+- Factor and Gram stores (fakeram_256x128, 16.7 x 84.0 um each): two face-to-face pairs flush with the south edge, the Gram pair against the keep-out's west side and the factor pair back to back with it. The left macro of each pair is mirrored so that both face a 12 um channel that holds the wrapper's read registers. The rest of the south edge, about 87 um, is the west band.
+- Metric store (fakeram_256x64, 16.7 x 42.0 um each): both macros stacked flush with the east edge above the keep-out, unmirrored, with their pins facing the MI mapper and selector to the west.
+- Pins: est\_ and scan\_ on the west edge, rpt\_ on the north edge's east half, cfg\_ on its west half, the clocks and resets on the north edge with core_clk near the middle.
+- Layers: signals on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins, with M5 straps over each SRAM joining its M4 supply pins.
+
+Data run from the estimator pins on the west edge through the front end in the west band and above the factor pair, to the hypothesis engines above the Gram pair, and leave from the MI mapper and selector in the north-east under the rpt\_ pins. No operand path passes the keep-out.
+
+Scan
+----
+
+Full scan uses the ASAP7 SDFH flops, which have only QN, so each chain inverts. There are 16 chains: 15 on core_clk and one on cfg_clk, so no chain mixes clocks. Flops are swapped after the floorplan and stitched by location after a first global placement, and no chain ends on a synchronizer's first stage. scan_en drives the clock gates' test inputs and the scan multiplexers through a buffer tree. The project's scan shift simulation flushes every chain.
