@@ -128,11 +128,11 @@ The plan was read against the requirements in three passes before design work st
      - Run r02 (cells by unit at 3 and 4 lanes).
      - open
    * - R20
-     - At 6 lanes each lane owns fixed covariance entries, so one residual takes at least 2 cycles and the residual phase does not scale as 116 / MAC_LANES. The report time is about 27,650 cycles against the limit of 26,667.
+     - At 6 lanes each lane owns fixed covariance entries, so one residual takes at least 2 cycles and the residual phase does not scale as 116 / MAC_LANES. An estimate from the front end alone put the report at about 27,650 cycles against the limit of 26,667.
      - medium
-     - None at the chosen 3 lanes, which meet their limit. 6 lanes would need lane operations that span two residual beats.
-     - The front-end bench at 3 to 6 lanes and the top-level workload run.
-     - open, listed miss at 6 lanes
+     - None needed at the chosen 3 lanes. The whole workload at 6 lanes measured 26,244 cycles, within the limit by 1.6%.
+     - Run r04 (the workload at 3, 4 and 6 lanes).
+     - met, small margin at 6 lanes
    * - R21
      - The Gram block exponent keeps the largest Gram entry below 16, but a rank-1 beam gain can make Geff up to about four times the largest diagonal, so Geff saturates (14 of 8,192 workload hypotheses, down to -0.7 bit). At x of 6 or more one LSB of the stored Gram is worth 2^(x-5) in SINR, so weak layers read high.
      - low
