@@ -1,0 +1,116 @@
+include tools/verify.mk
+
+.PHONY: scan-check reset-check reset-check-netlist equivalence
+.PHONY: ci-model ci-units ci-reset ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+
+SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
+
+# CELL MODELS
+CELL_MODELS = $(BUILD)/verify/cells.v
+
+$(CELL_MODELS): tools/verify.mk
+	@mkdir -p $(@D)
+	$(CELL_MODELS_RUN) $@
+
+# NETLISTS OF LAYOUT STAGES
+# Stage databases are numbered in flow order, so the last name is the latest stage. These netlists
+# leave out taps and fill, and stand apart from those that the flow writes.
+NETLIST_DIR = $(BUILD)/netlists
+LATEST_STAGE = $(or $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.odb))),$(BUILD)/3_2_place.odb)
+PLACED_NETLIST = $(NETLIST_DIR)/3_2_place.v
+NETLIST ?= $(NETLIST_DIR)/$(notdir $(LATEST_STAGE:.odb=.v))
+
+$(NETLIST_DIR)/%.v: $(BUILD)/%.odb
+	@mkdir -p $(@D) $(BUILD)/logs
+	env NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT_RUN) $(BUILD)/logs/$*_netlist.log tests/write_netlist.tcl
+
+# SCAN SHIFT
+# The chain file holds each chain's length and inversion parity as read from the netlist. The
+# simulation runs even when the netlist check fails, so that both results are seen.
+SCAN_DIR = $(BUILD)/scan_check
+
+scan-check: $(NETLIST) $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.txt
+	@status=0; \
+	python3 tests/scan_chains.py $(NETLIST) --models $(CELL_MODELS) $(SIM_MODELS) --settings flow/settings.tcl \
+	    --output $(SCAN_DIR)/chains.txt || status=1; \
+	$(call netlist_sim,scan_shift_tb,$(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/scan_shift_tb.sv) \
+	    +chains=$(SCAN_DIR)/chains.txt || status=1; \
+	exit $$status
+
+# FOUR-STATE RESET
+reset-check:
+	$(call rtl_sim,reset_check_tb,$(SIM_MODELS) $(RTL_FILES) tb/reset_check_tb.sv)
+
+reset-check-netlist: $(BUILD)/synth.v $(PLACED_NETLIST) $(CELL_MODELS)
+	@status=0; \
+	for netlist in $(BUILD)/synth.v $(PLACED_NETLIST); do \
+	    echo "reset check of $$netlist"; \
+	    $(call netlist_sim,reset_check_tb,$(CELL_MODELS) $(SIM_MODELS) $$netlist tb/reset_check_tb.sv) || status=1; \
+	done; \
+	exit $$status
+
+# EQUIVALENCE
+# The prover refuses paths through symbolic links and inputs in its own folder, so it runs in the
+# real folder behind build/ with every input one folder below. Its hints are the inner stages of a
+# second synthesis run, which must give the flow's netlist byte for byte.
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
+
+equivalence: $(BUILD)/synth.v $(EQUIVALENCE_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs/libraries $(EQUIVALENCE_DIR)/synthesis
+	env SYNTH_NETLIST=$(EQUIVALENCE_DIR)/synthesis/synth.v SYNTH_REPORTS=$(EQUIVALENCE_DIR)/synthesis \
+	    SYNTH_STAGES=$(EQUIVALENCE_DIR)/inputs/stages THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	    $(STAGES_RUN) > $(EQUIVALENCE_DIR)/synthesis/synth.log 2>&1
+	cmp $(EQUIVALENCE_DIR)/synthesis/synth.v $(BUILD)/synth.v
+	$(REFERENCE_RUN) --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES)
+	python3 tests/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v --top $(DESIGN) --port scan_out
+	for library in $(CELL_LIBRARIES) $(MACRO_LIBRARIES); do \
+	    case $$library in \
+	        *.gz) gunzip -c $$library > $(EQUIVALENCE_DIR)/inputs/libraries/$$(basename $$library .gz) ;; \
+	        *) cp $$library $(EQUIVALENCE_DIR)/inputs/libraries/ ;; \
+	    esac; \
+	done
+	cd "$$(readlink -f $(EQUIVALENCE_DIR))" && start=$$(date +%s) && status=0 && \
+	    { $(EQUIV_RUN) $(CURDIR)/$(EQUIVALENCE_JOB) || status=$$?; } && \
+	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
+
+# CI
+ci-model:
+	python3 -m pytest -p no:cacheprovider -q model
+
+# A file list that another list includes is not a bench. A bench's top is the testbench file that
+# its list names, or else the list's own name with _tb.
+UNIT_LISTS = $(sort $(wildcard tests/units/*.f))
+UNIT_INCLUDED = $(sort $(foreach list,$(UNIT_LISTS),$(shell sed -n 's/^-f[[:space:]]*//p' $(list))))
+UNIT_BENCHES = $(filter-out $(UNIT_INCLUDED),$(UNIT_LISTS))
+unit_top = $(or $(basename $(notdir $(firstword $(shell grep -E '_tb\.sv$$' $(1))))),$(basename $(notdir $(1)))_tb)
+UNIT_LOGS = $(BUILD)/units
+
+ci-units:
+	@mkdir -p $(UNIT_LOGS)
+	@status=0; \
+	$(foreach list,$(UNIT_BENCHES), \
+	    if $(call file_list_sim,$(call unit_top,$(list)),$(list)) > $(UNIT_LOGS)/$(notdir $(list:.f=.log)) 2>&1; \
+	    then echo "PASS $(list)"; \
+	    else echo "FAIL $(list)"; tail -20 $(UNIT_LOGS)/$(notdir $(list:.f=.log)); status=1; fi;) \
+	exit $$status
+
+ci-reset: reset-check
+
+ci-signoff:
+	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
+
+ci-flow:
+	$(MAKE) place
+
+ci-equivalence: equivalence
+
+ci-early: $(BUILD)/3_2_place.odb
+	signoff run signoff/csi_engine.toml --early $(BUILD)/3_2_place.def --out build/signoff_early -j 8
+
+ci-floorplan:
+	$(MAKE) check-floorplan
