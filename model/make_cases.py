@@ -276,6 +276,56 @@ def case_colored(rng):
     return [report_input(groups)]
 
 
+def column_saturates(residual_words):
+    """Whether a column of the factor is scaled from a numerator below -16 by a reciprocal of at most 1."""
+    residuals = [model.unpack_antennas(word) for word in residual_words]
+    normalized, _ = model.normalize(model.covariance(residuals))
+    lower, reciprocal, _ = model.factor(normalized, model.ANTENNAS)
+    for j in range(model.ANTENNAS):
+        for i in range(j + 1, model.ANTENNAS):
+            re = normalized[i, j][0] << 11
+            im = normalized[i, j][1] << 11
+            for k in range(j):
+                product = model.multiply_conjugate(lower[i, k], lower[j, k])
+                re -= product[0]
+                im -= product[1]
+            numerator = min(model.round_shift(re, 11), model.round_shift(im, 11))
+            if numerator < -32768 and reciprocal[j] <= 1024:
+                return True
+    return False
+
+
+def case_column_saturation(rng):
+    # Antenna 1 repeats antenna 0 up to a small difference, which antennas 2 and 3 follow. The second
+    # pivot is then clamped, so the third column's numerator falls far below -16 while its pivot stays above 1.
+    # The clamped pivot's reciprocal (45.25) scales the second column, so L21 comes to 1.5 to 2.5 and L31 to 14 to 22.
+    groups = []
+    while len(groups) < 16:
+        pair_power = rng.uniform(8.0, 11.0)
+        difference_power = rng.uniform(0.015, 0.03)
+        follow_2 = rng.uniform(1.5, 2.5) / (45.25 * difference_power)
+        follow_3 = rng.uniform(14.0, 22.0) / (45.25 * difference_power)
+        angle = rng.choice([0.0, math.pi / 4, math.pi / 2])
+        basis = np.zeros((model.RESIDUALS, model.ANTENNAS), complex)
+        basis[0, :2] = math.sqrt(pair_power)
+        basis[1] = np.array([0.0, 1.0, follow_2, follow_3 * np.exp(1j * angle)]) * math.sqrt(difference_power)
+        basis[2, 2] = math.sqrt(rng.uniform(8.0, 10.0))
+        basis[3, 3] = math.sqrt(rng.uniform(0.5, 1.0))
+
+        # Mixing the rows by a unitary matrix keeps the covariance and spreads it over every residual.
+        mixing, _ = np.linalg.qr(gaussian(rng, (model.RESIDUALS, model.RESIDUALS)))
+        residuals = mixing @ basis * np.exp(2j * math.pi * rng.uniform())
+
+        # The channel also repeats antenna 0 on antenna 1. This keeps the whitened antenna 1 small, so
+        # that antenna 3 does not saturate in whitening and the third column reaches the report.
+        channel = gaussian(rng, (model.ANTENNAS, model.ANTENNAS)) * rng.uniform(0.05, 0.3)
+        channel[1] = channel[0]
+        words = group_words(residuals, channel)
+        if column_saturates(words[0]):
+            groups.append(words)
+    return [report_input(groups)]
+
+
 def normal_groups(rng, count):
     return [group_words(*realistic_group(rng, rng.uniform(5.0, 20.0))) for _ in range(count)]
 
@@ -321,6 +371,7 @@ CASE_LIST = [
     ("high_mi", case_high_mi, 91, False),
     ("rank23", case_rank23, 101, False),
     ("colored", case_colored, 111, False),
+    ("column_saturation", case_column_saturation, 151, False),
     ("error_group", case_error_group, 121, False),
     ("error_kind", case_error_kind, 131, False),
     ("error_last", case_error_last, 141, False),
