@@ -145,3 +145,9 @@ The plan was read against the requirements in three passes before design work st
      - The interface specification asks for reset pulses of at least two cycles of the domain's clock, states that a core reset erases every register, and tells software to read LAST_REPORT_1 again to check the sequence number.
      - The register block's unit test.
      - documented
+   * - R23
+     - The factor word's clamp flag (bit 253) is written for every group but read by nothing: whitening reads bits 252 to 0, and the factor store has no other reader. A mutant that inverts the flag's set select changes no port.
+     - low
+     - None yet. The clamp already reaches STATUS and the report through the factor unit's pulse, so the flag can be dropped from the word in the specification and the RTL.
+     - The mutants check, which lists it as a survivor.
+     - open

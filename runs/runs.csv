@@ -3,3 +3,4 @@ r01,861ac78,4,placement,17.3,0,10.2,,,132498,20386,246.8 x 205.7,r01_first_place
 r02,cc897d7,3 and 4,synthesis,,,,,,102026 and 121689,,,r02_lane_count.rst
 r03,7f608f3,3,placement,14.8,0,10.4,,,100826,15127,221.9 x 185.0,r03_three_lanes.rst
 r04,7816049,4 and 6,bench workload,,,,,,,,,r04_lane_counts_bench.rst
+r05,b6645ae,3,mutants and coverage,,,,,,,,,r05_mutant_survivors.rst
