@@ -12,6 +12,9 @@ SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
 # LAYOUT STAGES
 # Each stage is one script of flow/, run in batch with the thread count pinned.
 LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log
+# The detailed router alone may take more threads.
+ROUTE_THREADS ?= 8
+ROUTE_RUN = $(LAYOUT) -exit -no_splash -threads $(ROUTE_THREADS) -log
 
 # SIMULATION AND EQUIVALENCE
 SIM_RUN = $(SIMULATOR) sim
