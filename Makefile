@@ -4,11 +4,13 @@ BUILD        ?= build/$(DESIGN)
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+include tools/lanes.mk
 -include checks.mk
+-include targets.mk
 
 export DESIGN PLATFORM_DIR
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts route final gds eco lef lib netlist spef sdc views FORCE
 FORCE:
 
 # CONTENT KEYS
@@ -74,8 +76,113 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
 
 place: $(BUILD)/3_2_place.odb
 
+# CLOCK TREE
+LATE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/corners.tcl flow/reports.tcl
+
+$(BUILD)/4_cts.key: $(BUILD)/3_2_place.odb FORCE
+	$(call content_key,$< flow/cts.tcl $(LATE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
+	    $(LAYOUT_RUN) $(BUILD)/logs/4_cts.log flow/cts.tcl
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(BUILD)/5_1_grt.key: $(BUILD)/4_cts.odb FORCE
+	$(call content_key,$< flow/global_route.tcl $(LATE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
+	    $(LAYOUT_RUN) $(BUILD)/logs/5_1_grt.log flow/global_route.tcl
+
+$(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.odb FORCE
+	$(call content_key,$< flow/route.tcl $(LATE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
+	    $(ROUTE_RUN) $(BUILD)/logs/5_2_route.log flow/route.tcl
+
+route: $(BUILD)/5_2_route.odb
+
+# FILL
+$(BUILD)/6_final.key: $(BUILD)/5_2_route.odb FORCE
+	$(call content_key,$< flow/fill.tcl $(LATE_SCRIPTS))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key
+	@mkdir -p $(BUILD)/logs
+	env RESULTS_DIR=$(BUILD) $(LAYOUT_RUN) $(BUILD)/logs/6_final.log flow/fill.tcl
+
+final: $(BUILD)/6_final.odb
+
+# GDS
+PYTHON_EXE ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+           $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/6_gds.key: $(BUILD)/6_final.odb FORCE
+	$(call content_key,$(BUILD)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.key
+	@mkdir -p $(BUILD)/logs
+	env GDS_DEF=$(BUILD)/6_final.def GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	    GDS_ALLOW_EMPTY='fakeram_.*' $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/6_gds.log 2>&1
+
+gds: $(BUILD)/6_final.gds
+
+# HAND-OFF VIEWS
+# Parasitics, the constraints as read and the final timing come from one extraction.
+$(BUILD)/6_extract.key: $(BUILD)/6_final.odb FORCE
+	$(call content_key,$< flow/extract.tcl $(LATE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/6_final.spef: $(BUILD)/6_extract.key
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
+	    $(LAYOUT_RUN) $(BUILD)/logs/6_extract.log flow/extract.tcl
+
+$(BUILD)/6_final.sdc: $(BUILD)/6_final.spef
+$(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+$(BUILD)/$(DESIGN).lef.key: $(BUILD)/6_final.odb FORCE
+	$(call content_key,$< flow/abstract.tcl $(LATE_SCRIPTS))
+
+$(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN).lef.key
+	@mkdir -p $(BUILD)/logs
+	env RESULTS_DIR=$(BUILD) $(LAYOUT_RUN) $(BUILD)/logs/6_abstract.log flow/abstract.tcl
+
+# One session for each corner, so that neither model takes the other's delays.
+.PRECIOUS: $(BUILD)/$(DESIGN)_%.lib.key
+$(BUILD)/$(DESIGN)_%.lib.key: $(BUILD)/6_final.spef FORCE
+	$(call content_key,$(BUILD)/6_final.odb $< flow/timing_model.tcl $(LATE_SCRIPTS) constraints/func.sdc,$*)
+
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/$(DESIGN)_%.lib.key
+	@mkdir -p $(BUILD)/logs
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) MODEL_CORNER=$* \
+	    $(LAYOUT_RUN) $(BUILD)/logs/6_model_$*.log flow/timing_model.tcl
+
+lef: $(BUILD)/$(DESIGN).lef
+lib: $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
+netlist: $(BUILD)/6_final.v
+spef: $(BUILD)/6_final.spef
+sdc: $(BUILD)/6_final.sdc
+views: gds lef lib netlist spef sdc
+
+# ECO
+$(BUILD)/7_eco.key: $(BUILD)/6_final.spef FORCE
+	$(call content_key,$(BUILD)/6_final.odb $< flow/eco.tcl $(LATE_SCRIPTS) constraints/func.sdc)
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.key
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
+	    $(ROUTE_RUN) $(BUILD)/logs/7_eco.log flow/eco.tcl
+
+eco: $(BUILD)/7_eco.odb
+
 # FLOORPLAN AND SCAN RULES
-.PHONY: check-floorplan picture
+.PHONY: check-floorplan picture picture-routed
 check-floorplan: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place.odb
 	env CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_1_floorplan.def openroad -no_splash -exit tests/floorplan_check.tcl
 	env CHECK_STAGE=place CHECK_DEF=$(BUILD)/3_2_place.def openroad -no_splash -exit tests/floorplan_check.tcl
@@ -84,3 +191,7 @@ check-floorplan: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_2_place.odb
 picture: $(BUILD)/3_2_place.odb
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_2_place.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
 	    PICTURE_PNG=$(BUILD)/csi_engine_placed.png openroad -no_splash -exit flow/picture.tcl
+
+picture-routed: $(BUILD)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
+	    PICTURE_PNG=$(BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl

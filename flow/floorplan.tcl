@@ -37,6 +37,17 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.2f%%" \
           $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
+# EDGE ROWS
+# The rails of the first and last rows would lie half outside the die, and the grid's vias and
+# straps with them.
+set die_top [expr {round($height * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # TRACKS
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
@@ -105,13 +116,19 @@ place_macro -macro_name $factor_right -location [list $factor_right_x 0] -orient
 place_macro -macro_name $gram_left -location [list $gram_left_x 0] -orientation MY -exact
 place_macro -macro_name $gram_right -location [list $gram_right_x 0] -orientation R0 -exact
 
-# The metric pair is stacked on the east edge above the keep-out, its pins facing west.
+# The metric pair is stacked on the east edge above the keep-out, its pins facing west. Each
+# macro's lowest pin lies 48 nm above its edge, within the wide-metal spacing (72 nm) of the
+# keep-out's blockage or of the macro below, and two M4 blockages need that spacing between
+# them. Each macro therefore stands two grid steps (96 nm) above what lies below it.
 set narrow [$db findMaster $narrow_macro]
 set narrow_width [expr {double([$narrow getWidth]) / $dbu}]
 set narrow_height [expr {double([$narrow getHeight]) / $dbu}]
+set metric_gap [expr {2 * $floorplan_grid}]
+set metric_lower_y [expr {$keepout + $metric_gap}]
+set metric_upper_y [expr {$metric_lower_y + $narrow_height + $metric_gap}]
 lassign [store_macros $block $narrow_macro *metric_store*] metric_lower metric_upper
-place_macro -macro_name $metric_lower -location [list [expr {$width - $narrow_width}] $keepout] -orientation R0 -exact
-place_macro -macro_name $metric_upper -location [list [expr {$width - $narrow_width}] [expr {$keepout + $narrow_height}]] -orientation R0 -exact
+place_macro -macro_name $metric_lower -location [list [expr {$width - $narrow_width}] $metric_lower_y] -orientation R0 -exact
+place_macro -macro_name $metric_upper -location [list [expr {$width - $narrow_width}] $metric_upper_y] -orientation R0 -exact
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

@@ -35,18 +35,54 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# The SRAM straps end on the south edge, where they would become supply pins too. The block's
-# supply pins are its M9 straps alone.
+# DIE EDGE
+# The core grid runs half a rail width past the die at the north and south edges, where the
+# router reports its straps. Every strap is cut back to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
 foreach net {VDD VSS} {
-    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "M9"} {
-                    odb::dbBPin_destroy $bpin
-                    break
-                }
+    foreach swire [[$block findNet $net] getSWires] {
+        set outside {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && ([$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]
+                                  || [$box xMin] < [$die xMin] || [$box xMax] > [$die xMax])} {
+                lappend outside $box
             }
         }
+        foreach box $outside {
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+                [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+                [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+
+# SUPPLY PINS
+# pdngen gives each supply one pin with a shape wherever a strap or rail meets the edge, the SRAM
+# straps on the south edge included. The block's supply pins are its M9 straps alone.
+foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9"} {
+                    lappend shapes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+                                        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+                                        [expr {min([$box yMax], [$die yMax])}]]
+                }
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        if {[llength $shapes] == 0} {
+            error "pdn: no M9 strap of $net reaches the die's edge"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $shapes {
+            odb::dbBox_create $bpin {*}$shape
+        }
+        $bpin setPlacementStatus FIRM
+        puts "pdn: $net has [llength $shapes] pin shapes on M9"
     }
 }
 

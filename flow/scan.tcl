@@ -142,14 +142,20 @@ foreach {chain members} $chain_members {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The RTL ties each scan output low.
+    # The RTL ties each scan output low. A gate on scan_en keeps it low outside shift, so the pin
+    # stays quiet in the functional mode and is known after reset, though the last flop has no reset.
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     foreach iterm [$tie_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tie_net
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
+    set out_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    $scan_out connect $out_net
     puts "scan: chain $chain holds [llength $members] flops"
 }
 
@@ -170,7 +176,7 @@ proc build_tree_level {block loads fanout master prefix} {
         for {set group 0} {$group < [llength $column]} {incr group $fanout} {
             set members [lrange $column $group [expr {$group + $fanout - 1}]]
             set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-            set net [odb::dbNet_create $block ${prefix}_$index]
+            set net [odb::dbNet_create $block ${prefix}_net$index]
             set sum_x 0
             set sum_y 0
             foreach iterm $members {

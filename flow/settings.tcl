@@ -17,7 +17,8 @@ set macro_channel 12.0
 set macro_halo 1.0
 set tap_distance 25
 set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# North pins stand on M7, above the M5 and M6 straps that reach the die's edge.
+set pin_layer_vertical M7
 set pin_corner_gap 4.0
 set west_scan_share 0.30
 
@@ -39,8 +40,24 @@ set asynchronous_inputs {core_rst_n cfg_rst_n}
 set scan_leaf_fanout 24
 set scan_trunk_fanout 16
 set scan_buffer BUFx4_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# Times are in ps, the libraries' unit.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_sink_slew 60
+
+# REPAIR
+set hold_margin 15
+
+# ROUTING AND FILL
+set route_adjustment 0.25
+# Each threshold's rows take fillers of their own implant.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -2,9 +2,9 @@ include = "signoff/csi_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/csi_engine.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "build/csi_engine/synth.v"
+def = "build/csi_engine/6_final.def"
+gds = "build/csi_engine/6_final.gds"
 
 # MODES
 [[mode]]

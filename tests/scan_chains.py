@@ -156,6 +156,9 @@ class Netlist:
             elif re.match(r"(INV|CKINV)", cell):
                 inversions += 1
                 net = self.pin(name, "A")
+            elif not flops and cell.startswith("AND2") and self.source_port(self.pin(name, "B"), False) == "scan_en":
+                # The gate that holds a scan output low outside shift passes the chain while scan_en is high.
+                net = self.pin(name, "A")
             else:
                 return flops, inversions, None, f"{cell} {name} drives the chain"
 
