@@ -1,0 +1,112 @@
+include tools/targets_tools.mk
+
+.PHONY: check-vt check-gating check-power check-recurrence check-utilization check-port-skew check-targets
+
+# The checks read the layout files as they stand and never start a stage of the flow.
+TARGETS_DIR = $(BUILD)/targets
+STA_RUN = sta -no_splash -threads $(THREADS) -exit
+OPENROAD_RUN = openroad -no_splash -threads $(THREADS) -exit
+
+# NETLIST
+# A netlist older than the database of its stage is stale, and a check on it stops.
+NETLIST_DB = $(wildcard $(BUILD)/$(basename $(notdir $(NETLIST))).odb)
+
+define netlist_is_current
+	@test -f $(NETLIST) || { echo "FAIL: no netlist $(NETLIST) (make $(NETLIST) writes it)"; exit 1; }
+	@test -z "$(NETLIST_DB)" || test $(NETLIST) -nt $(NETLIST_DB) || \
+	    { echo "FAIL: $(NETLIST) is older than $(NETLIST_DB) (make $(NETLIST) writes it again)"; exit 1; }
+endef
+
+# SLVT SHARE
+check-vt:
+	$(netlist_is_current)
+	python3 scripts/vt_share.py $(NETLIST)
+
+# GATING SHARE
+check-gating:
+	$(netlist_is_current)
+	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) DESIGN=$(DESIGN) $(STA_RUN) scripts/gating_share.tcl
+
+# FACTOR RECURRENCE
+# The loop monitors are bound into the RTL, and each run prints the loops that they saw.
+RECURRENCE_DIR = $(TARGETS_DIR)/recurrence
+RECURRENCE_TESTS = workload extremes random
+
+check-recurrence:
+	@mkdir -p $(RECURRENCE_DIR)
+	@for test in $(RECURRENCE_TESTS); do \
+	    $(call target_rtl_sim,$(SIM_MODELS) $(RTL_FILES) tb/csi_engine_tb_pkg.sv tb/csi_engine_tb.sv \
+	        tb/factor_loop_monitor.sv,+test=$$test) > $(RECURRENCE_DIR)/$$test.log 2>&1; \
+	done; \
+	python3 scripts/loop_bound.py $(addprefix $(RECURRENCE_DIR)/,$(addsuffix .log,$(RECURRENCE_TESTS)))
+
+# STARTING UTILIZATION
+FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
+
+check-utilization:
+	env PLATFORM_DIR=$(PLATFORM_DIR) UTILIZATION_DEF=$(FLOORPLAN_DEF) $(OPENROAD_RUN) scripts/utilization.tcl
+
+# PORT-REGISTER SKEW
+# After the clock tree, before routing, the wires are estimated from placement.
+CTS_DEF ?= $(BUILD)/4_cts.def
+CTS_SPEF ?=
+
+check-port-skew:
+	env PLATFORM_DIR=$(PLATFORM_DIR) SKEW_DEF=$(CTS_DEF) SKEW_SPEF=$(CTS_SPEF) SDC_FILE=constraints/func.sdc \
+	    $(OPENROAD_RUN) scripts/port_skew.tcl
+
+# POWER
+# The workload on the RTL places the load and idle windows. The netlist run dumps both, they are split
+# apart, and each corner's session reads the netlist once and both windows in turn. The parasitics are
+# those of the netlist's own stage, or estimated from its placement where it has none. The results
+# are keyed to the content of the netlist and parasitics, so a rebuilt stage reruns them.
+POWER_STAGE = $(basename $(notdir $(NETLIST)))
+POWER_DIR = $(TARGETS_DIR)/power/$(POWER_STAGE)
+SPEF ?= $(wildcard $(BUILD)/$(POWER_STAGE).spef)
+DEF ?= $(BUILD)/$(POWER_STAGE).def
+# Plusargs of the dump, for example +load_slices=8 +load_slice_ns=500 for slices of the load window.
+POWER_SLICES ?=
+
+$(POWER_DIR)/windows.log: $(RTL_FILES) tb/csi_engine_tb.sv tb/csi_engine_tb_pkg.sv
+	@mkdir -p $(@D)
+	$(call target_rtl_sim,$(SIM_MODELS) $(RTL_FILES) tb/csi_engine_tb_pkg.sv tb/csi_engine_tb.sv,+test=workload) \
+	    > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(POWER_DIR)/netlist.key: FORCE
+	$(netlist_is_current)
+	$(call content_key,$(NETLIST))
+
+$(POWER_DIR)/parasitics.key: FORCE
+	$(call content_key,$(or $(SPEF),$(DEF)))
+
+$(POWER_DIR)/activity.log: $(POWER_DIR)/windows.log $(POWER_DIR)/netlist.key $(CELL_MODELS) tb/power_window.sv
+	rm -f $(POWER_DIR)/*.vcd $(POWER_DIR)/*.json $(POWER_DIR)/*.annotation $(POWER_DIR)/*.power
+	$(call target_netlist_sim,$(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/csi_engine_tb_pkg.sv tb/csi_engine_tb.sv \
+	    tb/power_window.sv,+test=workload +power_vcd=$(POWER_DIR)/activity.vcd $(POWER_SLICES) \
+	    $$(sed -n 's/^FIGURE \(load_start_ns\|load_end_ns\|idle_start_ns\|idle_end_ns\) \([0-9]*\)$$/+\1=\2/p' $<)) \
+	    > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	python3 scripts/split_vcd.py $(POWER_DIR)/activity.vcd \
+	    $$(sed -n 's/^SLICE \([a-z]*\) \([0-9]*\) .*/$(subst /,\/,$(POWER_DIR))\/\1_\2.vcd/p' $@.new)
+	rm $(POWER_DIR)/activity.vcd
+	mv $@.new $@
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/activity.log $(POWER_DIR)/parasitics.key scripts/power.tcl constraints/func.sdc
+	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$* POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_DEF=$(DEF) \
+	    SDC_FILE=constraints/func.sdc POWER_SCOPE=csi_engine_tb/dut POWER_DIR=$(POWER_DIR) \
+	    $(OPENROAD_RUN) scripts/power.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+check-power: $(POWER_DIR)/SS.power $(POWER_DIR)/TT.power
+	python3 scripts/power_check.py --windows $(POWER_DIR)/windows.log --activity $(POWER_DIR)/activity.log \
+	    --results $(POWER_DIR) --netlist $(NETLIST) --parasitics "$(or $(SPEF),estimated from the placement in $(DEF))"
+
+# ALL TARGETS
+# Every check runs, also after a failure, so that one call shows all that fails.
+check-targets:
+	@failed=0; \
+	for target in check-vt check-gating check-recurrence check-utilization check-port-skew check-power; do \
+	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed target checks failed"; \
+	[ $$failed -eq 0 ]
