@@ -87,6 +87,7 @@ module csi_front_tb;
   ) u_factor_store (
     .clk     (clk),
     .reset   (reset),
+    .scan_en (1'b0),
     .a_req   (factor_wr_req),
     .a_write (2'b11),
     .a_addr  (factor_wr_addr),
@@ -107,6 +108,7 @@ module csi_front_tb;
   ) u_gram_store (
     .clk     (clk),
     .reset   (reset),
+    .scan_en (1'b0),
     .a_req   (gram_wr_req),
     .a_write (2'b11),
     .a_addr  (gram_wr_addr),

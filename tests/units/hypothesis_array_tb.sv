@@ -54,6 +54,7 @@ module hypothesis_array_tb;
   ) u_gram_store (
     .clk     (clk),
     .reset   (reset),
+    .scan_en (1'b0),
     .a_req   (write_req),
     .a_write (2'b11),
     .a_addr  (write_addr),

@@ -108,6 +108,7 @@ module report_back_tb;
   ) u_store (
     .clk     (clk),
     .reset   (reset),
+    .scan_en (1'b0),
     .a_req   (metric_a_req),
     .a_write (metric_a_write),
     .a_addr  (metric_a_addr),
