@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far.
+The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -18,91 +18,91 @@ The plan was read against the requirements in three passes before design work st
      - high
      - Each group's 40-bit sums are normalized by an even power-of-two shift chosen from the largest diagonal (specification, "Covariance and normalization"). The shift is kept in the factor word and undone in whitening.
      - Bench cases full_scale, tiny and random against the model.
-     - open
+     - closed: the bench cases pass against the model
    * - R2
      - All-zero residuals give a pivot of 0, and a rank-1 covariance gives a negative second pivot when the line fit overestimates. The reciprocal square root is defined only for positive inputs.
      - high
      - Every pivot is clamped to at least one LSB before the reciprocal square root, and a clamp sets a status flag and the report's clamp bit. The model does the same.
      - Bench cases zero and rank1, with STATUS.factor_clamp and the report's clamp bit checked.
-     - open
+     - closed: the cases pass and the flag is checked
    * - R3
      - At 10 dB per layer a Q4.11 per-subband MI sum saturates after 5 groups, so hypotheses tie and the precoder falls to tie order.
      - high
      - Metric sums are unsigned 8.8, and the selector's totals are 24 bits.
      - Bench case high_mi, on which the model shows that clipped sums would pick another hypothesis.
-     - open
+     - closed: high_mi passes
    * - R4
      - With unit channels and noise-only residuals of 0.1 per antenna, G_ii = 40 saturates at 16 and caps SINR at 12 dB. Clipping entry by entry also breaks positive definiteness.
      - high
      - The Gram store holds G at a scale of 2^-6, with the regularization's identity term scaled to match.
      - Bench cases sinr30 and gram_max, and the model's check of every report.
-     - open
+     - closed: sinr30 and gram_max pass, see also R16
    * - R5
      - The rank-3 scale 1/12 is not a power of two or a power of two over sqrt(2). The nearest such value biases rank 3 by up to 1.76 dB.
      - medium
      - A fixed multiply by 683/2048 for 1/3, by shift and add, on the rank-3 path and in the model.
      - Bench case rank23, on which the model shows that another scale changes the choice between rank 2 and rank 3.
-     - open
+     - closed: rank23 passes
    * - R6
      - At 6 lanes the serial factor loop held the residual phase to 32 cycles a group, and engines waited at group boundaries: 29,696 cycles against 26,667.
      - high
      - The factor loop interleaves two groups with a third covariance set, engines take (group, hypothesis) pairs across group boundaries, and the metric read-modify-write compares addresses and forwards.
      - The workload run's report_cycles at the chosen lane count, a synthesis and bench run at 3 and 6 lanes, and back-to-back updates of one metric entry in the MI mapper's unit test.
-     - open
+     - closed: 47,373 cycles at 3 lanes (run r04), forwarding tested in the MI mapper's unit test
    * - R7
      - Resets are synchronous, so a closed clock gate keeps its registers out of reset. From an unknown start the gated clock stays shut, and beats held in the skid buffer survive a reset.
      - high
      - While a domain's synchronized reset is asserted, every clock gate of the domain is forced open, and the reset is stretched to at least 16 cycles.
      - The four-state reset simulation on the RTL and the netlist, and the bench's core_reset run with beats in the skid buffer.
-     - open
+     - closed: the reset check passes on the RTL and the synthesized and placed netlists
    * - R8
      - With rpt_ready held high, a registered copy of it arrives one edge late, so a beat repeats or the link runs at half rate.
      - high
      - rpt_ready drives the hold-or-advance select of the 66 output registers through a buffer tree and one mux level, and a registered copy feeds the selector.
      - Bench runs with rpt_ready held high and with random backpressure, every beat checked once and in order.
-     - open
+     - closed: the bench runs pass
    * - R9
      - A core reset alone erases a write that the cfg side has seen acknowledged, or the core repeats a write after reset. After a one-cycle cfg reset an access can take a stale acknowledge.
      - high
      - The core's reset state crosses to cfg_clk, the cfg side ends every access with cfg_error while it sees it, and each side waits for the other's level to be low after its own reset.
      - Bench runs core_reset and cfg_reset with an access in flight and an access in the first cycle after each reset, and the register block's unit test.
-     - open
+     - closed: core_reset, cfg_reset and the register unit test pass
    * - R10
      - At SS 100 C leakage is about ten times that at TT, so an idle ratio judged at TT passes while SS fails.
      - medium
      - SS is the power and IR corner. The aim is 97% of flops gated and under 10% SLVT, and cells with slack go to RVT after routing.
      - Idle, full-load and one-report-per-slot power at SS and TT on the routed netlist, and sign-off's IR check at SS.
-     - open
+     - open: idle is 27% of full load at SS before the RVT swap
    * - R11
      - Utilization counted over the core less the keep-out reads 54.0% where the tools read 51.2%.
      - medium
      - Starting utilization is measured as the tools measure it, over the whole core.
      - The floorplan check in CI, which reads the utilization from the placed database.
-     - open
+     - open: the tools read 54.5% on the first floorplan
    * - R12
      - Twelve residuals of white noise of power 1 and a one-layer channel of power 10 should give 10 dB. Without the division by 12 the Gram entry is 10/12 and the engine reports -0.8 dB.
      - high
      - The covariance is defined as the mean. The whitening multiplies each Gram sum by 12 before the 2^-6 scale and rounding (specification, "Whitening and Gram").
      - The model's test against a floating-point reference, and every bench report against the model.
-     - open
+     - closed: the model's test and the bench pass
    * - R13
      - Two 256-group reports back to back at 4 lanes: the second report's Gram word k is written near cycle 12,032 + 18k, before the engines read the first report's word from group 130 on.
      - high
      - After est_last, est_ready stays low until the selector has read the last metric word of the report. The skid buffer keeps any beat already accepted.
      - Bench runs back_to_back and backpressure, which bound the beats accepted between est_last and the report.
-     - open
+     - closed: back_to_back and backpressure pass
    * - R14
      - A core reset pulse shorter than one cfg_clk period, stretched to four core cycles (3.76 ns), can fall between two cfg_clk edges. The cfg side never sees it, both sides then wait for each other, and the access hangs.
      - high
      - The core reset and the reset state sent to cfg_clk are stretched to at least 16 core_clk cycles (15 ns), so at least three cfg_clk edges sample it.
      - Bench run core_reset with a one-cycle core_rst_n pulse during a pending access, and the register block's unit test.
-     - open
+     - closed: the core_reset run's short pulse ends the access with cfg_error
    * - R15
      - Interference 36 dB above the noise on antenna 0 gives pivots of two LSBs on the other antennas, whose reciprocal square root of 32 overflows a Q4.11 reciprocal.
      - high
      - Reciprocal diagonals are unsigned with six integer bits: U6.10 in the factor loop and U6.8 in the factor word.
      - Bench case colored against the model.
-     - open
+     - closed: colored passes
    * - R16
      - The stored Gram matrix is clipped entry by entry at 16 once a whitened port gain passes about 30 dB, which makes it indefinite. In the workload case 20 of 256 groups saturated and 5.7% of layer results came out more than 0.5 bit low (sinr30, group 5, hypothesis 1 read U = 0 against 10.05 bits).
      - high
