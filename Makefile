@@ -1,4 +1,5 @@
 DESIGN       := csi_engine
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build/$(DESIGN)
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
