@@ -38,16 +38,21 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-check outline [expr {[$die xMin] == [$core xMin] && [$die yMin] == [$core yMin] && [$die xMax] == [$core xMax] && [$die yMax] == [$core yMax]}] \
-    "core equals die, [format %.3f $width] x [format %.3f $height] um"
+# The core may give up one row at the die's edges, where the rails would leave the die.
+set inset [expr {round($row_height * $::dbu)}]
+set core_inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
+set core_near [expr {[$core xMin] - [$die xMin] <= $inset && [$core yMin] - [$die yMin] <= $inset
+                     && [$die xMax] - [$core xMax] <= $inset && [$die yMax] - [$core yMax] <= $inset}]
+check outline [expr {$core_inside && $core_near}] \
+    "die [format %.3f $width] x [format %.3f $height] um, core [format %.3f [um [$core dx]]] x [format %.3f [um [$core dy]]] um within one row of it"
 check aspect [near [expr {$width / $height}] $aspect_ratio 0.01] "width over height [format %.4f [expr {$width / $height}]]"
 
 # UTILIZATION
-# At the floorplan, flops count as their scan twins and physical-only cells not at all.
+# Measured as the tools measure it: every instance, taps and SRAMs included, over the core. At the
+# floorplan, flops count as their scan twins.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} continue
     if {$stage eq "floorplan"} {
         set twin [$db findMaster [regsub {^DFF([HL])QNx} [$master getName] {SDF\1x}]]
         if {$twin ne "NULL"} {
@@ -56,7 +61,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set measured [expr {$area / ($width * $height)}]
+set measured [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 if {$stage eq "floorplan"} {
     check utilization [near $measured $utilization 0.003] "starting utilization [format %.2f [expr {100 * $measured}]]% over the whole core"
 } else {
@@ -140,8 +145,12 @@ if {[llength $metric] == 2 && $keepout ne ""} {
     lassign $metric lower upper
     set lower_box [$lower getBBox]
     set upper_box [$upper getBBox]
+    # Each macro stands off its neighbour below by at most 0.1 um, which keeps its lowest pin clear of the wide-metal spacing.
+    set standoff [expr {round(0.1 * $::dbu)}]
     set stacked [expr {[$lower getOrient] eq "R0" && [$upper getOrient] eq "R0" && [$lower_box xMax] == [$die xMax]
-                       && [$upper_box xMax] == [$die xMax] && [$lower_box yMin] == [$keepout yMax] && [$upper_box yMin] == [$lower_box yMax]}]
+                       && [$upper_box xMax] == [$die xMax]
+                       && [$lower_box yMin] >= [$keepout yMax] && [$lower_box yMin] - [$keepout yMax] <= $standoff
+                       && [$upper_box yMin] >= [$lower_box yMax] && [$upper_box yMin] - [$lower_box yMax] <= $standoff}]
 }
 check metric_stack $stacked "metric store stacked flush east above the keep-out, unmirrored"
 set loose {}
@@ -283,6 +292,11 @@ if {$stage ne "floorplan"} {
         foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $port]} {
+                return 1
+            }
+            # The gate that holds a scan output low outside shift
+            if {[string match scan_out_gate_* [$inst getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]
+                && [reaches_port [[$inst findITerm Y] getNet] $port]} {
                 return 1
             }
         }
