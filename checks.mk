@@ -114,3 +114,16 @@ ci-early: $(BUILD)/3_2_place.odb
 
 ci-floorplan:
 	$(MAKE) check-floorplan
+
+# SIGN-OFF
+# Everything from a clean checkout: the layout to GDS and the hand-off views, the sign-off command,
+# then the project's own checks. Every step runs, also after a failure, and the count closes the run.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views
+	@status=0; \
+	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j 4 || status=1; \
+	for target in scan-check reset-check reset-check-netlist equivalence check-targets; do \
+	    $(MAKE) $$target || { echo "=== $$target failed"; status=1; }; \
+	done; \
+	exit $$status
