@@ -11,7 +11,7 @@ include tools/lanes.mk
 
 export DESIGN PLATFORM_DIR
 
-.PHONY: synth floorplan place cts route final gds eco lef lib netlist spef sdc views FORCE
+.PHONY: synth floorplan place cts route final vt gds eco lef lib netlist spef sdc views FORCE
 FORCE:
 
 # CONTENT KEYS
@@ -119,24 +119,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 
 final: $(BUILD)/6_final.odb
 
-# GDS
-PYTHON_EXE ?= python3
-GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-           $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-
-$(BUILD)/6_gds.key: $(BUILD)/6_final.odb FORCE
-	$(call content_key,$(BUILD)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
-
-$(BUILD)/6_final.gds: $(BUILD)/6_gds.key
-	@mkdir -p $(BUILD)/logs
-	env GDS_DEF=$(BUILD)/6_final.def GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
-	    GDS_ALLOW_EMPTY='fakeram_.*' $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/6_gds.log 2>&1
-
-gds: $(BUILD)/6_final.gds
-
-# HAND-OFF VIEWS
+# EXTRACTION
 # Parasitics, the constraints as read and the final timing come from one extraction.
 $(BUILD)/6_extract.key: $(BUILD)/6_final.odb FORCE
 	$(call content_key,$< flow/extract.tcl $(LATE_SCRIPTS) constraints/func.sdc)
@@ -148,28 +131,68 @@ $(BUILD)/6_final.spef: $(BUILD)/6_extract.key
 $(BUILD)/6_final.sdc: $(BUILD)/6_final.spef
 $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
-$(BUILD)/$(DESIGN).lef.key: $(BUILD)/6_final.odb FORCE
+# THRESHOLD SWAP
+# Cells with slack move to a higher threshold on the routed database, without new wires. The swap
+# reads the final stage, or the ECO with VT_SOURCE=7_eco, and writes its own parasitics.
+VT_SOURCE ?= 6_final
+
+$(BUILD)/8_vt.key: $(BUILD)/$(VT_SOURCE).odb $(BUILD)/$(VT_SOURCE).spef FORCE
+	$(call content_key,$(BUILD)/$(VT_SOURCE).odb $(BUILD)/$(VT_SOURCE).spef flow/vt_swap.tcl $(LATE_SCRIPTS) \
+	    constraints/func.sdc,$(VT_SOURCE))
+
+$(BUILD)/8_vt.odb: $(BUILD)/8_vt.key
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports VT_SOURCE=$(VT_SOURCE) \
+	    $(LAYOUT_RUN) $(BUILD)/logs/8_vt.log flow/vt_swap.tcl
+
+$(BUILD)/8_vt.def $(BUILD)/8_vt.v $(BUILD)/8_vt.spef $(BUILD)/8_vt.sdc: $(BUILD)/8_vt.odb
+
+vt: $(BUILD)/8_vt.odb
+
+# GDS
+PYTHON_EXE ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(BUILD)/8_gds.key: $(BUILD)/8_vt.odb FORCE
+	$(call content_key,$(BUILD)/8_vt.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(BUILD)/8_vt.gds: $(BUILD)/8_gds.key
+	@mkdir -p $(BUILD)/logs
+	env GDS_DEF=$(BUILD)/8_vt.def GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	    GDS_ALLOW_EMPTY='fakeram_.*' $(PYTHON_EXE) flow/gds.py > $(BUILD)/logs/8_gds.log 2>&1
+
+gds: $(BUILD)/8_vt.gds
+
+# HAND-OFF VIEWS
+# Every view is written from the threshold swap, the last stage.
+VIEW_STAGE = 8_vt
+
+$(BUILD)/$(DESIGN).lef.key: $(BUILD)/$(VIEW_STAGE).odb FORCE
 	$(call content_key,$< flow/abstract.tcl $(LATE_SCRIPTS))
 
 $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN).lef.key
 	@mkdir -p $(BUILD)/logs
-	env RESULTS_DIR=$(BUILD) $(LAYOUT_RUN) $(BUILD)/logs/6_abstract.log flow/abstract.tcl
+	env RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) $(LAYOUT_RUN) $(BUILD)/logs/8_abstract.log flow/abstract.tcl
 
 # One session for each corner, so that neither model takes the other's delays.
 .PRECIOUS: $(BUILD)/$(DESIGN)_%.lib.key
-$(BUILD)/$(DESIGN)_%.lib.key: $(BUILD)/6_final.spef FORCE
-	$(call content_key,$(BUILD)/6_final.odb $< flow/timing_model.tcl $(LATE_SCRIPTS) constraints/func.sdc,$*)
+$(BUILD)/$(DESIGN)_%.lib.key: $(BUILD)/$(VIEW_STAGE).spef FORCE
+	$(call content_key,$(BUILD)/$(VIEW_STAGE).odb $< flow/timing_model.tcl $(LATE_SCRIPTS) constraints/func.sdc,$*)
 
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/$(DESIGN)_%.lib.key
 	@mkdir -p $(BUILD)/logs
-	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) MODEL_CORNER=$* \
-	    $(LAYOUT_RUN) $(BUILD)/logs/6_model_$*.log flow/timing_model.tcl
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODEL_CORNER=$* \
+	    $(LAYOUT_RUN) $(BUILD)/logs/8_model_$*.log flow/timing_model.tcl
 
 lef: $(BUILD)/$(DESIGN).lef
 lib: $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
-netlist: $(BUILD)/6_final.v
-spef: $(BUILD)/6_final.spef
-sdc: $(BUILD)/6_final.sdc
+netlist: $(BUILD)/$(VIEW_STAGE).v
+spef: $(BUILD)/$(VIEW_STAGE).spef
+sdc: $(BUILD)/$(VIEW_STAGE).sdc
 views: gds lef lib netlist spef sdc
 
 # ECO
@@ -179,6 +202,8 @@ $(BUILD)/7_eco.key: $(BUILD)/6_final.spef FORCE
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.key
 	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
 	    $(ROUTE_RUN) $(BUILD)/logs/7_eco.log flow/eco.tcl
+
+$(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb
 
 eco: $(BUILD)/7_eco.odb
 
@@ -193,6 +218,6 @@ picture: $(BUILD)/3_2_place.odb
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_2_place.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
 	    PICTURE_PNG=$(BUILD)/csi_engine_placed.png openroad -no_splash -exit flow/picture.tcl
 
-picture-routed: $(BUILD)/6_final.odb
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
+picture-routed: $(BUILD)/8_vt.odb
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_vt.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
 	    PICTURE_PNG=$(BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl

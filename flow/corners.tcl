@@ -3,6 +3,7 @@ set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/$wide_macro.lef
 read_lef $platform/lef/$narrow_macro.lef
 
@@ -15,7 +16,7 @@ if {[info exists ::env(MODEL_CORNER)]} {
 }
 define_corners {*}[dict keys $corner_tags]
 foreach {corner tag} $corner_tags {
-    foreach threshold {LVT SLVT} {
+    foreach threshold {LVT SLVT RVT} {
         foreach name [list AO_${threshold}_${tag}_nldm_211120.lib.gz INVBUF_${threshold}_${tag}_nldm_220122.lib.gz \
                           OA_${threshold}_${tag}_nldm_211120.lib.gz SIMPLE_${threshold}_${tag}_nldm_211120.lib.gz \
                           SEQ_${threshold}_${tag}_nldm_220123.lib] {

@@ -22,8 +22,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays break the kit's cut spacing above M6 and on V8.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+# Default via arrays break the kit's cut spacing above M6 and on V8. The V6 cuts need 0.34 um
+# across the M8 strap, and two columns keep the M7 landing under its 0.64 um width limit.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
@@ -60,22 +61,24 @@ foreach net {VDD VSS} {
 
 # SUPPLY PINS
 # pdngen gives each supply one pin with a shape wherever a strap or rail meets the edge, the SRAM
-# straps on the south edge included. The block's supply pins are its M9 straps alone.
+# straps on the south edge included. The block's supply pins are its M9 straps alone, each over its
+# whole length, so that the level above feeds the block along every strap and not at the edge.
 foreach net {VDD VSS} {
-    foreach bterm [[$block findNet $net] getBTerms] {
-        set shapes {}
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq "M9"} {
-                    lappend shapes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
-                                        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
-                                        [expr {min([$box yMax], [$die yMax])}]]
-                }
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
+        }
+    }
+    foreach bterm [[$block findNet $net] getBTerms] {
+        set shapes $straps
+        foreach bpin [$bterm getBPins] {
             odb::dbBPin_destroy $bpin
         }
         if {[llength $shapes] == 0} {
-            error "pdn: no M9 strap of $net reaches the die's edge"
+            error "pdn: $net has no M9 strap"
         }
         set bpin [odb::dbBPin_create $bterm]
         foreach shape $shapes {

@@ -150,11 +150,16 @@ foreach {chain members} $chain_members {
         odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tie_net
+    # A buffer drives the pin, as at every other output.
     set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
+    set gate_net [odb::dbNet_create $block scan_out_gated_$chain]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
     set out_net [odb::dbNet_create $block scan_out_net_$chain]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
+    [$gate findITerm Y] connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
     puts "scan: chain $chain holds [llength $members] flops"
 }

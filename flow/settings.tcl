@@ -2,7 +2,8 @@
 set site asap7sc7p5t
 set row_height 0.270
 set tap_cell TAPCELL_ASAP7_75t_L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+# RVT cells enter only by the swap after routing, never by repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_R}
 set wide_macro fakeram_256x128
 set narrow_macro fakeram_256x64
 
@@ -41,6 +42,7 @@ set scan_leaf_fanout 24
 set scan_trunk_fanout 16
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
 
 # CONSTRAINTS WITHOUT DRIVERS
 # The model would count the driving cell into every arc from a port, so its lines are left out.
@@ -17,6 +17,6 @@ close $target
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
     $::env(RESULTS_DIR)/$::env(DESIGN)_$corner.lib

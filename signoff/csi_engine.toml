@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/csi_engine/synth.v"
-def = "build/csi_engine/6_final.def"
-gds = "build/csi_engine/6_final.gds"
+def = "build/csi_engine/8_vt.def"
+gds = "build/csi_engine/8_vt.gds"
 
 # MODES
 [[mode]]
@@ -41,3 +41,19 @@ reason = "asynchronous reset pins, each taken into its own domain by a two-stage
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "idle_end_ns"
+
+# REGISTER PORT CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge_level", "u_register_port.request_level", "u_reset_core.reset"]
+reason = "the four-phase handshake's request and acknowledge levels and the core's reset state, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata"]
+reason = "the request's address, write flag and data are held while the request level is high and are taken only once its synchronizer has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.response_rdata", "u_register_file.response_error"]
+reason = "the response's read data and error are held while the acknowledge level is high and are taken only once its synchronizer has seen it"

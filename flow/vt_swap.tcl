@@ -1,0 +1,212 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set source_stage $::env(RESULTS_DIR)/$::env(VT_SOURCE)
+read_db $source_stage.odb
+read_spef $source_stage.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $source_stage.spef
+report_stage 8_1_before
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# CELLS BY THRESHOLD
+# The L, SL and R cells of the kit share footprints and pin shapes, so a swap leaves every wire and
+# via as it was.
+proc physical_only {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc threshold_counts {block} {
+    set counts {L 0 SL 0 R 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> threshold] && ![physical_only $master]} {
+            dict incr counts $threshold
+        }
+    }
+    return $counts
+}
+
+# Standard-cell leakage without the SRAMs, from the libraries' default states.
+proc cell_leakage_mw {label} {
+    set file $::env(REPORTS_DIR)/8_vt_power_$label.json
+    report_power -corner ss -format json > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set group ""
+    set leakage {}
+    foreach line $lines {
+        regexp {^\s*"(\w+)": \{} $line -> group
+        if {$group in {Sequential Combinational Clock} && [regexp {"leakage": ([-+.0-9e]+)} $line -> value]} {
+            dict set leakage $group [expr {1e3 * $value}]
+        }
+    }
+    if {[dict size $leakage] != 3} {
+        error "vt: leakage of [dict keys $leakage] only in $file"
+    }
+    return [tcl::mathop::+ {*}[dict values $leakage]]
+}
+
+proc print_counts {label counts} {
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set shares {}
+    foreach {threshold name} {SL SLVT L LVT R RVT} {
+        set count [dict get $counts $threshold]
+        lappend shares [format "%s %d (%.1f%%)" $name $count [expr {100.0 * $count / $total}]]
+    }
+    puts [format "vt %s: %d cells, %s, cell leakage %.3f mW at SS" $label $total [join $shares ", "] \
+              [cell_leakage_mw $label]]
+}
+
+print_counts before [threshold_counts $block]
+
+# CANDIDATES
+# Clock buffers and clock gates keep their cells, so that the tree's latency and skew stay as
+# built, and so does the scan enable tree, which the flow marked dont_touch. Every other standard
+# cell may step from SL to L and from L to R.
+set next_threshold {SL L L R}
+set cell_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master] || [$inst isDoNotTouch]} continue
+    if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName]]} continue
+    set pins {}
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal] && [sta::is_clock $pin]} {
+            set clock_cell 1
+        }
+        lappend pins $pin
+    }
+    if {!$clock_cell} {
+        dict set cell_pins $inst $pins
+    }
+}
+puts "vt: [dict size $cell_pins] cells off the clock network"
+
+# The worst setup or hold slack of any path through a cell, at either corner.
+proc cell_slack {pins property} {
+    set worst INF
+    foreach pin $pins {
+        set worst [expr {min($worst, [get_property $pin $property])}]
+    }
+    return $worst
+}
+
+proc higher_master {db inst thresholds} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base threshold] || $threshold ni $thresholds} {
+        return NULL
+    }
+    set master [$db findMaster ${base}_ASAP7_75t_[dict get $::next_threshold $threshold]]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        return NULL
+    }
+    return $master
+}
+
+# SETUP PASSES
+# Each pass steps every cell whose paths have at least the pass's slack, then steps back the cells
+# left under the margin. Those with the least slack before the pass go back first, half of them at a
+# time, since many cells on one path can share the blame. An SL cell leaks several times as much as
+# its L twin, so the SL cells take the slack first, in a round of their own.
+set setup_margin 20.0
+set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
+set hold_floor [expr {min($hold_before, $hold_margin)}]
+set swapped {}
+foreach thresholds {SL {SL L}} {
+    foreach pass_slack [list 400 300 200 150 110 80 60 45 35 28 $setup_margin] {
+        # Slacks are all read before the first swap, since each read after a swap retimes the design.
+        set stepped {}
+        dict for {inst pins} $cell_pins {
+            set master [higher_master $db $inst $thresholds]
+            if {$master eq "NULL"} continue
+            set slack [cell_slack $pins slack_max]
+            if {$slack >= $pass_slack} {
+                dict set stepped $inst [list [$inst getMaster] $slack $master]
+            }
+        }
+        dict for {inst entry} $stepped {
+            $inst swapMaster [lindex $entry 2]
+        }
+
+        set reverted 0
+        while {1} {
+            set late {}
+            dict for {inst entry} $stepped {
+                if {[cell_slack [dict get $cell_pins $inst] slack_max] < $setup_margin} {
+                    lappend late [list $inst [lindex $entry 1]]
+                }
+            }
+            if {[llength $late] == 0} break
+            set late [lsort -real -index 1 $late]
+            set count [expr {max(1, [llength $late] / 2)}]
+            foreach item [lrange $late 0 [expr {$count - 1}]] {
+                set inst [lindex $item 0]
+                $inst swapMaster [lindex [dict get $stepped $inst] 0]
+                dict unset stepped $inst
+                incr reverted
+            }
+        }
+        dict for {inst entry} $stepped {
+            if {![dict exists $swapped $inst]} {
+                dict set swapped $inst [lindex $entry 0]
+            }
+        }
+        puts [format "vt pass of %s at %.0f ps: %d cells stepped up, %d stepped back, setup WNS %.1f ps" \
+                  $thresholds $pass_slack [expr {[dict size $stepped] + $reverted}] $reverted \
+                  [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    }
+}
+
+# HOLD AT FF
+# A slower cell only lengthens its own paths, but a stepped flop brings its own hold time, and its
+# lighter clock pin moves the clock a little. Any stepped cell on a path under the hold floor, or
+# under the setup margin once more, goes back to the cell that it had.
+while {1} {
+    set early {}
+    dict for {inst original} $swapped {
+        if {[cell_slack [dict get $cell_pins $inst] slack_min] < $hold_floor
+            || [cell_slack [dict get $cell_pins $inst] slack_max] < $setup_margin} {
+            lappend early $inst
+        }
+    }
+    if {[llength $early] == 0} break
+    foreach inst $early {
+        $inst swapMaster [dict get $swapped $inst]
+        dict unset swapped $inst
+    }
+    puts "vt: [llength $early] cells returned for hold or setup"
+}
+
+print_counts after [threshold_counts $block]
+set hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]
+if {$hold_after < $hold_floor} {
+    puts [format "vt: hold WNS %.1f ps is under the floor of %.1f ps on paths through unchanged cells" \
+              $hold_after $hold_floor]
+}
+
+# DATABASE, DEF AND NETLIST
+write_db $::env(RESULTS_DIR)/8_vt.odb
+write_def $::env(RESULTS_DIR)/8_vt.def
+write_verilog -remove_cells $fill_cells $::env(RESULTS_DIR)/8_vt.v
+
+# EXTRACTION AND CONSTRAINTS AS READ
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/8_vt.spef
+read_spef $::env(RESULTS_DIR)/8_vt.spef
+read_sdc $::env(SDC_FILE)
+read_spef $::env(RESULTS_DIR)/8_vt.spef
+write_sdc $::env(RESULTS_DIR)/8_vt.sdc
+report_stage 8_vt
