@@ -6,3 +6,4 @@ r04,7816049,4 and 6,bench workload,,,,,,,,,r04_lane_counts_bench.rst
 r05,b6645ae,3,mutants and coverage,,,,,,,,,r05_mutant_survivors.rst
 r06,ba10b70 (working tree),3,placement,,,,,,,,,gated scan outputs; scan-check and reset-check-netlist pass on the placed netlist
 r07,ba10b70,3,routed and GDS,14.8,0,13.2 (FF),9 tracks at global route,0,100751,24062,221.9 x 185.0,r07_first_signoff.rst
+r08,431bcd6 + supply pins over the M9 straps,3,GDS,,,,,,,,,IR check of the new supply pins
