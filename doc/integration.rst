@@ -43,6 +43,6 @@ core_rst_n and cfg_rst_n are asynchronous, active low, and may be asserted in an
 Power and test
 --------------
 
-The supply pins are the M9 straps of VDD and VSS. The block uses M1 to M7 for signals and M8 and M9 for power. The south-east square of 46.2 um on a side has no cells and no routing on M1 to M4, for the modem's process monitor and thermal sensor, whose sense lines may cross it on those layers.
+The supply pins are the M9 straps of VDD and VSS, each a pin over its whole length. The block uses M1 to M7 for signals and M8 and M9 for power. The south-east square of 46.3 um on a side has no cells and no routing on M1 to M4, for the modem's process monitor and thermal sensor, whose sense lines may cross it on those layers.
 
 scan_en selects scan shift for both clocks. scan_in and scan_out carry 16 chains: chains 0 to 14 on core_clk and chain 15 on cfg_clk. Each chain inverts. In shift mode both clocks run at 10 ns.

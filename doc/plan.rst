@@ -529,9 +529,9 @@ Clock gating follows the register banks. Every bank with a load enable has its o
 Floorplan
 ---------
 
-The die is sized from the synthesized cells, flops counted as their scan twins, plus the 7,022 um2 of the six SRAMs, at 54% utilization over the whole core and an aspect of 1.2:1. At 3 lanes that is 15,127 um2 of cells and a die of 221.9 x 185.0 um (run r03).
+The die is sized from the synthesized cells, flops counted as their scan twins, the tap cells and the 7,022 um2 of the six SRAMs, at 54% utilization over the whole core as the tools measure it, and an aspect of 1.2:1. The floorplan stage sizes the die, inserts the taps, measures and sizes again. At RTL freeze that gives a die of 222.372 x 185.220 um (run r09).
 
-- Keep-out: the south-east square, a quarter of the east edge on a side (46.2 um), with no rows and a routing blockage on M1 to M4. Power straps on M5 and above may cross it.
+- Keep-out: the south-east square, a quarter of the east edge on a side (46.3 um), with no rows and a routing blockage on M1 to M4. Power straps on M5 and above may cross it.
 - Factor and Gram stores (fakeram_256x128, 16.7 x 84.0 um each): two face-to-face pairs flush with the south edge, the Gram pair against the keep-out's west side and the factor pair back to back with it. The left macro of each pair is mirrored so that both face a 12 um channel that holds the wrapper's read registers. The rest of the south edge, about 87 um, is the west band.
 - Metric store (fakeram_256x64, 16.7 x 42.0 um each): both macros stacked flush with the east edge above the keep-out, unmirrored, with their pins facing the MI mapper and selector to the west.
 - Pins: est\_ and scan\_ on the west edge, rpt\_ on the north edge's east half, cfg\_ on its west half, the clocks and resets on the north edge with core_clk near the middle.
@@ -543,3 +543,8 @@ Scan
 ----
 
 Full scan uses the ASAP7 SDFH flops, which have only QN, so each chain inverts. There are 16 chains: 15 on core_clk and one on cfg_clk, so no chain mixes clocks. Flops are swapped after the floorplan and stitched by location after a first global placement, and no chain ends on a synchronizer's first stage. scan_en drives the clock gates' test inputs and the scan multiplexers through a buffer tree. The project's scan shift simulation flushes every chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d9fe7b, the last change to rtl/. Any later change needs a reason from a report, a review or a failing test. At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.
