@@ -10,21 +10,23 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6, and an M8 and M9 mesh whose M9 straps are the
+# Rails on M1 and M2, straps on M5, M6 and M7, and an M8 and M9 mesh whose M9 straps are the
 # block's supply pins.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch_m5 -offset [expr {$strap_pitch_m5 / 4}]
 add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset [expr {$strap_pitch_m6 / 4}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset [expr {$strap_pitch_m7 / 4}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays break the kit's cut spacing above M6 and on V8. The V6 cuts need 0.34 um
-# across the M8 strap, and two columns keep the M7 landing under its 0.64 um width limit.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08} -max_columns 2
+# M6 and M8 both run east to west, so M7 straps join them. Default via arrays break the kit's
+# cut spacing on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
@@ -38,22 +40,31 @@ pdngen
 
 # DIE EDGE
 # The core grid runs half a rail width past the die at the north and south edges, where the
-# router reports its straps. Every strap is cut back to the die.
+# router reports its straps. Every strap is cut back to the die, and the M7 straps stop short of
+# the north and south edges, where the pins on M7 stand.
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set pin_clearance [expr {round($m7_edge_clearance * [$block getDbUnitsPerMicron])}]
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         set outside {}
         foreach box [$swire getWires] {
-            if {![$box isVia] && ([$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]
-                                  || [$box xMin] < [$die xMin] || [$box xMax] > [$die xMax])} {
-                lappend outside $box
+            if {[$box isVia]} continue
+            set low [$die yMin]
+            set high [$die yMax]
+            if {[[$box getTechLayer] getName] eq "M7"} {
+                set low [expr {$low + $pin_clearance}]
+                set high [expr {$high - $pin_clearance}]
+            }
+            if {[$box yMin] < $low || [$box yMax] > $high || [$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]} {
+                lappend outside [list $box $low $high]
             }
         }
-        foreach box $outside {
+        foreach entry $outside {
+            lassign $entry box low high
             odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
-                [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
-                [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+                [expr {max([$box yMin], $low)}] [expr {min([$box xMax], [$die xMax])}] \
+                [expr {min([$box yMax], $high)}] [$box getWireShapeType]
             odb::dbSBox_destroy $box
         }
     }

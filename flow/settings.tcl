@@ -29,6 +29,9 @@ set strap_width_m5 0.216
 set strap_pitch_m5 10.8
 set strap_width_m6 0.288
 set strap_pitch_m6 10.8
+set strap_width_m7 0.544
+set strap_pitch_m7 12.5
+set m7_edge_clearance 2.0
 set mesh_width 1.6
 set mesh_pitch 25.0
 set sram_strap_width 0.216
