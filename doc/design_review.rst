@@ -72,13 +72,13 @@ The plan was read against the requirements in three passes before design work st
      - medium
      - SS is the power and IR corner. The aim is 97% of flops gated and under 10% SLVT, and cells with slack go to RVT after routing.
      - Idle, full-load and one-report-per-slot power at SS and TT on the routed netlist, and sign-off's IR check at SS.
-     - open: idle is 27% of full load at SS before the RVT swap
+     - open: after the RVT swap idle is 16.4% of full load at SS (limit 15%), one report a slot 46.2% (limit 50%), TT 8.3% (run r09)
    * - R11
      - Utilization counted over the core less the keep-out reads 54.0% where the tools read 51.2%.
      - medium
      - Starting utilization is measured as the tools measure it, over the whole core.
      - The floorplan check in CI, which reads the utilization from the placed database.
-     - open: the tools read 54.5% on the first floorplan
+     - closed: the floorplan is sized as the tools measure, 54.02% (run r09)
    * - R12
      - Twelve residuals of white noise of power 1 and a one-layer channel of power 10 should give 10 dB. Without the division by 12 the Gram entry is 10/12 and the engine reports -0.8 dB.
      - high

@@ -6,4 +6,6 @@ r04,7816049,4 and 6,bench workload,,,,,,,,,r04_lane_counts_bench.rst
 r05,b6645ae,3,mutants and coverage,,,,,,,,,r05_mutant_survivors.rst
 r06,ba10b70 (working tree),3,placement,,,,,,,,,gated scan outputs; scan-check and reset-check-netlist pass on the placed netlist
 r07,ba10b70,3,routed and GDS,14.8,0,13.2 (FF),9 tracks at global route,0,100751,24062,221.9 x 185.0,r07_first_signoff.rst
-r08,431bcd6 + supply pins over the M9 straps,3,GDS,,,,,,,,,IR check of the new supply pins
+r08,working tree of 9fdd731,3,Vt swap and partial sign-off,21.4 (sign-off),0,13.3 (sign-off FF),,0,,,222.4 x 185.2,r08_vt_swap.rst
+r09,98f3e86,3,GDS and views; partial sign-off and own checks,14.8,0,13.1 (FF),6 tracks at global route (none short),0,99664,,222.4 x 185.2,r09_r10_final_checks.rst
+r10,bf37474,3,GDS; power grid with M7 straps,17.4,0,13.7 (FF),1 track at global route (none short),0,99664,,222.4 x 185.2,r09_r10_final_checks.rst
