@@ -21,6 +21,7 @@ Figures come from the runs named in runs/runs.csv and described in runs/. The la
 | idle power, SS | at most 15% of full load | 16.4% (2.70 of 16.50 mW); 8.3% at TT | r09, check-power |
 | one report per 125 us slot, SS | at most 50% of full load | 46.2%; 41.0% at TT | r09, check-power |
 | static IR drop, SS | at most 3% per rail | 2.14% (13.5 mV) | r10, sign-off power and ir |
+| DRC | no class beyond a stock block's | no marker (3 of 3 items) | r10, sign-off drc |
 | sign-off | SIGNOFF PASS | not signed off: see Status | r07 to r10 |
 
 ## Status
