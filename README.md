@@ -24,6 +24,8 @@ Figures come from the runs named in runs/runs.csv and described in runs/. The la
 | DRC | no class beyond a stock block's | no marker (3 of 3 items) | r10, sign-off drc |
 | sign-off | SIGNOFF PASS | not signed off: see Status | r07 to r10 |
 
+Power, the static drop and the timing of paths through the SRAMs rest on the SRAMs' typical-only views and on the requirements' estimated SRAM power, so those figures are estimates.
+
 ## Status
 
 The block is not signed off. The RTL is frozen at commit 3d9fe7b (see the specification, "RTL freeze").
