@@ -8,6 +8,9 @@ set wide_macro fakeram_256x128
 set narrow_macro fakeram_256x64
 
 # FLOORPLAN
+# The outline was sized at RTL freeze for 54% starting utilization at 1.2:1.
+set die_width 222.372
+set die_height 185.220
 set utilization 0.54
 set aspect_ratio 1.2
 # Keep-out and macro edges fall on the SRAM pins' M4 track pitch.

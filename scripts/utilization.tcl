@@ -48,10 +48,12 @@ if {abs($plain_area - $tool_area) > 0.5} {
 }
 
 # RESULT
-# The tolerance is that of the floorplan rules that CI holds the placed design to.
+# The outline is frozen, so a changed netlist moves the figure. It is held to the placed bound of the
+# floorplan rules, and its distance from the figure at freeze is reported.
 set measured [expr {100.0 * $twin_area / $core_area}]
 set target [expr {100.0 * $utilization}]
-set tolerance 0.3
-set verdict [expr {abs($measured - $target) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "%s starting_utilization %.2f%% (target %.0f%%, within %.1f points)" $verdict $measured $target $tolerance]
+set bound 70.0
+set verdict [expr {$measured <= $bound ? "PASS" : "FAIL"}]
+puts [format "%s starting_utilization %.2f%% inside the frozen outline (%+.2f points from %.0f%% at freeze, bound %.0f%%)" \
+          $verdict $measured [expr {$measured - $target}] $target $bound]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -36,11 +36,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken into its own domain by a two-stage synchronizer"
 
-# OUTLINE AT RTL FREEZE
-[[goal]]
-figure = "die_area_um2"
-max = 41188
-
 # POWER
 [power]
 workload = "test=workload"

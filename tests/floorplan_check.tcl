@@ -45,6 +45,8 @@ set core_near [expr {[$core xMin] - [$die xMin] <= $inset && [$core yMin] - [$di
                      && [$die xMax] - [$core xMax] <= $inset && [$die yMax] - [$core yMax] <= $inset}]
 check outline [expr {$core_inside && $core_near}] \
     "die [format %.3f $width] x [format %.3f $height] um, core [format %.3f [um [$core dx]]] x [format %.3f [um [$core dy]]] um within one row of it"
+check frozen_outline [expr {[near $width $die_width] && [near $height $die_height]}] \
+    "die [format %.3f $width] x [format %.3f $height] um against the frozen [format %.3f $die_width] x [format %.3f $die_height] um"
 check aspect [near [expr {$width / $height}] $aspect_ratio 0.01] "width over height [format %.4f [expr {$width / $height}]]"
 
 # UTILIZATION
@@ -63,7 +65,10 @@ foreach inst [$block getInsts] {
 }
 set measured [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 if {$stage eq "floorplan"} {
-    check utilization [near $measured $utilization 0.003] "starting utilization [format %.2f [expr {100 * $measured}]]% over the whole core"
+    # Inside the frozen outline a changed netlist moves the figure, so it is reported and held only
+    # below the placed bound.
+    check utilization [expr {$measured <= 0.70}] \
+        "starting utilization [format %.2f [expr {100 * $measured}]]% over the whole core ([format %+.2f [expr {100 * ($measured - $utilization)}]] points from the [format %.0f [expr {100 * $utilization}]]% at freeze)"
 } else {
     check utilization [expr {$measured >= $utilization - 0.003 && $measured <= 0.70}] "placed utilization [format %.2f [expr {100 * $measured}]]%"
 }
