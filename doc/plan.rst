@@ -529,7 +529,7 @@ Clock gating follows the register banks. Every bank with a load enable has its o
 Floorplan
 ---------
 
-The die was sized at RTL freeze from the synthesized cells, flops counted as their scan twins, the tap cells and the 7,022 um2 of the six SRAMs, at 54% utilization over the whole core as the tools measure it, and an aspect of 1.2:1. That gave 222.372 x 185.220 um (run r09), and the outline is now fixed. The floorplan stage takes it as given and reports the utilization that the netlist gives inside it, so a later change that adds cells raises utilization rather than the die. The floorplan check holds the outline and bounds the utilization at 70%, where routing was last seen to close.
+The die was sized at RTL freeze from the synthesized cells, flops counted as their scan twins, the tap cells and the 7,022 um2 of the six SRAMs, at 54% utilization over the whole core as the tools measure it, and an aspect of 1.2:1. That gave 222.372 x 185.220 um (run r09), and the outline is now fixed. The floorplan stage takes it as given and reports the utilization that the netlist gives inside it, so a later change that adds cells raises utilization rather than the die. The floorplan check holds the outline and bounds the utilization at 70%, the bound that it also holds the placed design to.
 
 - Keep-out: the south-east square, a quarter of the east edge on a side (46.3 um), with no rows and a routing blockage on M1 to M4. Power straps on M5 and above may cross it.
 - Factor and Gram stores (fakeram_256x128, 16.7 x 84.0 um each): two face-to-face pairs flush with the south edge, the Gram pair against the keep-out's west side and the factor pair back to back with it. The left macro of each pair is mirrored so that both face a 12 um channel that holds the wrapper's read registers. The rest of the south edge, about 87 um, is the west band.
