@@ -1,7 +1,7 @@
 include tools/verify.mk
 
 .PHONY: scan-check reset-check reset-check-netlist equivalence
-.PHONY: ci-model ci-units ci-reset ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-units ci-reset ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
 
 SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
 
@@ -79,6 +79,19 @@ equivalence: $(BUILD)/synth.v $(EQUIVALENCE_NETLIST)
 	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
 
 # CI
+# Every target runs, also after a failure, so that one run shows all that fails.
+CI_TARGETS = ci-model ci-units ci-reset ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	    echo "=== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 ci-model:
 	python3 -m pytest -p no:cacheprovider -q model
 
