@@ -131,11 +131,14 @@ ci-floorplan:
 # SIGN-OFF
 # Everything from a clean checkout: the layout to GDS and the hand-off views, the sign-off command,
 # then the project's own checks. Every step runs, also after a failure, and the count closes the run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
 	@status=0; \
-	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j 4 || status=1; \
+	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	for target in scan-check reset-check reset-check-netlist equivalence check-targets; do \
 	    $(MAKE) $$target || { echo "=== $$target failed"; status=1; }; \
 	done; \
