@@ -118,9 +118,9 @@ The plan was read against the requirements in three passes before design work st
    * - R18
      - The log2 line fit and the truncation of its fraction overstate u by 0 to 0.10 bit (mean 0.065), which in the workload changes the chosen hypothesis from 20 to 22 against an exact log2.
      - low
-     - None yet. A constant correction of about 0.06 bit would centre the error.
-     - The model's comparison with an exact log2.
-     - open
+     - The MI table's knots are evaluated at u less the fitted overstatement, 0.024 bit at even knots and 0.107 bit at odd ones, so only the table's contents change (specification, "MI table and metric store"). Against the exact log2 the MI now lies within -0.024 to +0.026 bit, 0.001 bit on average, where it was 0 to 0.10 bit high. In the workload case the chosen total falls from 2.6% to 0.3% above floating point, and two subband CQIs that read one step high now match floating point. The choice stays hypothesis 22. Under an exact log2, 20 and 22 lie within 0.07 bit of 2,013, and with the MI also exact it picks 22. Floating point picks 20 by 2.4 bits, for reasons outside the log2.
+     - The model's tests of the MI table against the exact log2 and of the workload's MI sums and CQIs against floating point, which both fail with the former table, and the top-level bench on every case.
+     - fixed: the model's tests and every top-level bench run pass
    * - R19
      - A rank-4 hypothesis needs 96 real multiplies, so an engine that averages 14 cycles a hypothesis needs about 2.7 multiplies a cycle. The plan's 4,750 cells an engine cannot hold that, and the block comes to about 102,000 cells at 3 lanes against the planned 52,000.
      - medium
@@ -136,9 +136,9 @@ The plan was read against the requirements in three passes before design work st
    * - R21
      - The Gram block exponent keeps the largest Gram entry below 16, but a rank-1 beam gain can make Geff up to about four times the largest diagonal, so Geff saturates (14 of 8,192 workload hypotheses, down to -0.7 bit). At x of 6 or more one LSB of the stored Gram is worth 2^(x-5) in SINR, so weak layers read high.
      - low
-     - None yet.
-     - The model's analysis. No case reaches x from 6 to 14, which the front-end bench covers only by forcing the exponent logic.
-     - open
+     - None in the tables. The bound on Geff, the identity term and the Gram scale are logic of the whitening and hypothesis units. Saturated layers lose at most 0.10 bit of MI in the workload case and change neither the choice nor a CQI. Weak layers read about log2(2^(x-5) + g), up to 9 bits high at x = 15, only above about 45 dB of port gain. Both limits are stated in the specification ("Accuracy"). Removing them needs two more bits of Geff headroom or wider fractions in the engines' factor, on the 7-cycle loop.
+     - The model's tests of Geff saturation in the workload case, of weak layers by block exponent, and of a weak layer at x = 7 to 15. Bench cases column_saturation (x of 6 and 7), gram_max and zero (x = 15).
+     - open, accepted limit
    * - R22
      - A core_rst_n pulse shorter than about one core_clk period can be missed by the synchronizer, and a write acknowledged just before a core reset is erased by it. LAST_REPORT_0 to 3 are four reads, so a report sent between them mixes two reports.
      - low

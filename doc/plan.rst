@@ -296,7 +296,11 @@ The MI of a layer is a 32-segment line fit over u in steps of 0.5: with s = floo
 
 MI = B_s + floor((M_s * f + 16) / 32)
 
-in U4.8, with B_s and M_s from the table that model/mi_table.py generates (rtl/mi_table_pkg.sv and model/mi_values.py). B_s = round(256 mi(s/2)) and M_s = round(256 mi((s+1)/2)) - B_s, for mi(u) = max(0, -log2(2^-u + 2^-8)), which follows log2(1 + SINR) and levels at 8 bits.
+in U4.8, with B_s and M_s from the table that model/mi_table.py generates (rtl/mi_table_pkg.sv and model/mi_values.py). With mi(u) = max(0, -log2(2^-u + 2^-8)), which follows log2(1 + SINR) and levels at 8 bits,
+
+B_s = round(256 mi(s/2 - c_s)) and M_s = round(256 mi((s+1)/2 - c_(s+1))) - B_s.
+
+The correction c_s takes the overstatement of the log2 line (see "Accuracy") out of the MI, while U keeps it. U mod 64 fixes the six fraction bits taken from Q_k, so the overstatement depends on U mod 64 alone. It is about 0.01 bit at the knots of even s and 0.09 bit at those of odd s. c_s is 0.0237 bit for even s and 0.1065 bit for odd s, which is the least-squares fit, by lines between the knots, of the mean overstatement at each of the 64 values of U mod 64, with the mantissa of Q_k taken as uniform within its truncated step.
 
 Subband b holds groups 16b to 16b + 15. The metric store holds, for each subband b and hypothesis h, four U8.8 sums, one per layer:
 
@@ -460,10 +464,12 @@ The throughput workload sends 256 residual groups and then 256 channel groups wi
 Accuracy
 --------
 
-The fixed-point engine follows the floating-point MMSE-IRC SINR closely over the design range, with two limits that the arithmetic keeps:
+The fixed-point engine follows the floating-point MMSE-IRC SINR closely over the design range. The figures below are from the model's tests against a floating-point reference, on the workload case and on a sweep of 300 groups with one port 25 to 75 dB above the noise and three weak ports at 0 to 15 dB. These limits stay in the arithmetic:
 
 - The reciprocal square root is within 0.23%. In the Cholesky Schur complement its error is magnified by the interference-to-noise ratio of the group, so a group with interference about 27 dB above the noise can read up to 3.4 bits high on one layer. Below a ratio of 30 (15 dB) the error stays under 0.35 bit.
-- The log2 line and the truncation of its fraction overstate u by 0 to 0.10 bit, 0.065 bit on average.
+- The log2 line and the truncation of its fraction overstate u by 0 to 0.10 bit, 0.065 bit on average, over the 20,480 layer results of the workload case. The MI table takes the overstatement out, so the MI of those results lies within -0.024 to +0.026 bit of mi(u) for the exact log2, 0.001 bit high on average. The total of the chosen hypothesis is then 0.3% above floating point, and its 16 subband CQIs equal those of floating point.
+- The Gram block exponent bounds the stored entries but not Geff. A rank-1 beam can gather up to four times the largest Gram diagonal, and ranks 2 and 3 up to two and 4/3 times, so Geff can saturate at 16 and 1 + SINR then stops near 2^(10 + x). In the workload case 14 of 8,192 hypotheses saturate, all of rank 1 at x of 0 or 1, and their layers read 0.03 to 0.70 bit low. The MI is close to its 8-bit level there, so no layer loses more than 0.10 bit of MI, and the choice and the CQIs do not change.
+- One LSB of the stored Gram and of Geff is worth 2^(x-5) in SINR, so weak layers lose precision as x grows. The identity term is exact up to x = 5, doubled at x = 6 and lost above, where the pivot clamp of one LSB stands in for it. A layer of gain g then reads about log2(2^(x-5) + g) instead of log2(1 + g). In the sweep, layers under 4 bits read within 0.2 bit of floating point on average at x of 5 or less (single layers from -3.8 to +2.5 bits), 0.5 bit high at x = 6, 0.9 bit at x = 7 and 9.0 bits at x = 15. x reaches 6 only where the strongest whitened port gain passes about 45 dB, which is beyond the 30 dB per layer of the design range, and the workload case stays at x of 2 or less. Above that gain, weak layers can make too high a rank win.
 
 In the workload case 74 of 20,480 layer results are more than 0.5 bit from floating point, 70 of them high and all from the first limit.
 

@@ -368,7 +368,7 @@ CASE_LIST = [
     ("tiny", case_tiny, 61, False),
     ("gram_max", case_gram_max, 71, False),
     ("sinr30", case_sinr30, 81, False),
-    ("high_mi", case_high_mi, 91, False),
+    ("high_mi", case_high_mi, 96, False),
     ("rank23", case_rank23, 101, False),
     ("colored", case_colored, 111, False),
     ("column_saturation", case_column_saturation, 151, False),

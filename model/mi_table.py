@@ -3,6 +3,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SEGMENTS = 32
+FRACTION_STEPS = 64
 
 
 def mutual_information(u):
@@ -13,9 +14,58 @@ def scaled(u):
     return math.floor(256.0 * mutual_information(u) + 0.5)
 
 
+# LOG2 LINE OVERSTATEMENT
+
+def log2_integral(m):
+    """Antiderivative of log2(1 + m)."""
+    return ((1.0 + m) * math.log(1.0 + m) - (1.0 + m)) / math.log(2.0)
+
+
+def overstatement(step):
+    """Mean of U / 64 - u over the Q whose U mod 64 is step.
+
+    The step fixes the six truncated bits f below Q's leading one, and the engine takes log2(1 + m) as f / 64
+    for every m in [f / 64, (f + 1) / 64).
+    """
+    f = -step % FRACTION_STEPS
+    low = f / FRACTION_STEPS
+    high = (f + 1) / FRACTION_STEPS
+    return FRACTION_STEPS * (log2_integral(high) - log2_integral(low)) - low
+
+
+def odd_knot_share(step):
+    """Weight of the odd knot's correction at U mod 64 = step, linear between the knots at 0 and 32."""
+    return 1.0 - abs(step - 32) / 32.0
+
+
+def knot_corrections():
+    """Corrections (even, odd) at the segment knots, the least-squares fit of the overstatement over U mod 64."""
+    even_even = even_odd = odd_odd = even_sum = odd_sum = 0.0
+    for step in range(FRACTION_STEPS):
+        odd = odd_knot_share(step)
+        even = 1.0 - odd
+        error = overstatement(step)
+        even_even += even * even
+        even_odd += even * odd
+        odd_odd += odd * odd
+        even_sum += even * error
+        odd_sum += odd * error
+    determinant = even_even * odd_odd - even_odd * even_odd
+    return (
+        (odd_odd * even_sum - even_odd * odd_sum) / determinant,
+        (even_even * odd_sum - even_odd * even_sum) / determinant,
+    )
+
+
+# TABLE
+
 def build():
-    base = [scaled(s / 2) for s in range(SEGMENTS)]
-    slope = [scaled((s + 1) / 2) - base[s] for s in range(SEGMENTS)]
+    # Each knot holds the MI at its u less the log2 line's fitted overstatement. This takes the bias
+    # out of the MI sums and leaves the SINR path as it is.
+    corrections = knot_corrections()
+    points = [scaled(s / 2 - corrections[s % 2]) for s in range(SEGMENTS + 1)]
+    base = points[:SEGMENTS]
+    slope = [points[s + 1] - points[s] for s in range(SEGMENTS)]
     return base, slope
 
 

@@ -1,3 +1,4 @@
+import functools
 import math
 from pathlib import Path
 
@@ -120,9 +121,22 @@ def test_mi_table_is_current():
     base, slope = mi_table.build()
     assert list(mi_values.BASE) == base
     assert list(mi_values.SLOPE) == slope
+    even, odd = mi_table.knot_corrections()
+    knots = [256.0 * mi_table.mutual_information(s / 2 - (odd if s % 2 else even)) for s in range(33)]
     for u in range(1024):
-        exact = 256.0 * mi_table.mutual_information(u / 64.0)
-        assert abs(model.mutual_information(u) - exact) < 3.0
+        share = (u % 32) / 32.0
+        exact = knots[u // 32] * (1.0 - share) + knots[u // 32 + 1] * share
+        assert abs(model.mutual_information(u) - exact) < 1.5
+
+
+def test_mi_table_takes_out_log2_line_overstatement():
+    errors = []
+    for step in range(40001):
+        q = int(2.0 ** (12.02 + 15.95 * step / 40000))
+        exact = mi_table.mutual_information(28 - math.log2(q))
+        errors.append(model.mutual_information(model.log_sinr(q, 0)) / 256.0 - exact)
+    assert abs(sum(errors) / len(errors)) < 0.005
+    assert max(abs(error) for error in errors) < 0.04
 
 
 # LAYER SINR AGAINST FLOATING POINT
@@ -220,18 +234,95 @@ def test_sinr30_layers_follow_floating_point():
     assert max(errors) < 0.2
 
 
-def test_workload_layers_are_not_lost_to_gram_saturation():
+@functools.cache
+def workload():
+    """The workload's report, and the floating-point layer bits of every group and hypothesis."""
     beats = read_stream("workload")
     report = model.run_detail(beats)[-1]
+    reference = [float_layer_bits(*words) for words in case_groups(beats)]
+    return report, reference
+
+
+def test_workload_layers_are_not_lost_to_gram_saturation():
+    report, reference = workload()
     errors = []
-    for g, (residual_words, channel_words) in enumerate(case_groups(beats)):
-        reference = float_layer_bits(residual_words, channel_words)
+    for g, layers in enumerate(reference):
         for h in range(model.HYPOTHESES):
             values = layer_values(report.sinr_words[g * 32 + h])
-            errors += [values[k] / 64.0 - bits for k, bits in enumerate(reference[h])]
+            errors += [values[k] / 64.0 - bits for k, bits in enumerate(layers[h])]
     assert len(errors) == 20480
     assert sum(error < -0.5 for error in errors) <= 20
     assert min(errors) > -1.0
+
+
+def test_workload_mi_sums_follow_floating_point():
+    report, reference = workload()
+    best = report.best
+    rank = model.hypothesis_rank(best)
+    sums = [0.0] * model.SUBBANDS
+    for g, layers in enumerate(reference):
+        sums[g // model.SUBBAND_GROUPS] += sum(256.0 * mi_table.mutual_information(bits) for bits in layers[best])
+    assert abs(report.totals[best] / sum(sums) - 1.0) < 0.01
+    for b in range(model.SUBBANDS):
+        assert model.cqi(sum(report.metric[b][best]), model.SUBBAND_GROUPS, rank) == model.cqi(sums[b], model.SUBBAND_GROUPS, rank)
+
+
+def test_workload_geff_saturation_costs_little_mi():
+    report, reference = workload()
+    quarter = {rank: (multiplier, shift + 2) for rank, (multiplier, shift) in model.RANK_SCALE.items()}
+    hypotheses = 0
+    errors = []
+    for g, layers in enumerate(reference):
+        stored, _ = model.unpack_gram(report.gram_words[g])
+        for h in range(model.HYPOTHESES):
+            peak = max(abs(part) for entry in model.effective_gram(stored, h, quarter).values() for part in entry)
+            if 4 * peak <= 32767:
+                continue
+            hypotheses += 1
+            values = layer_values(report.sinr_words[g * 32 + h])
+            for k, bits in enumerate(layers[h]):
+                information = model.mutual_information(values[k]) / 256.0
+                errors.append((values[k] / 64.0 - bits, information - mi_table.mutual_information(bits)))
+    assert 0 < hypotheses <= 20
+    assert min(error for error, _ in errors) > -0.75
+    assert min(mi_error for _, mi_error in errors) > -0.11
+
+
+def test_weak_layers_by_block_exponent():
+    rng = np.random.default_rng(2024)
+    errors = {}
+    for _ in range(300):
+        strong_db = rng.uniform(25.0, 75.0)
+        weak_db = rng.uniform(0.0, 15.0)
+        residuals = make_cases.gaussian(rng, (model.RESIDUALS, model.ANTENNAS))
+        gains = np.sqrt(10.0 ** (np.array([strong_db, weak_db, weak_db - 3.0, weak_db - 6.0]) / 10.0))
+        channel = make_cases.unitary(rng) @ np.diag(gains) @ make_cases.unitary(rng)
+        words = make_cases.group_words(*make_cases.fit_range(residuals, channel, rng.uniform(8.0, 14.0)))
+        report = single_report([words])
+        block = model.unpack_gram(report.gram_words[0])[1]
+        reference = float_layer_bits(*words)
+        for h in range(model.HYPOTHESES):
+            values = layer_values(report.sinr_words[h])
+            errors.setdefault(block, []).extend(
+                values[k] / 64.0 - bits for k, bits in enumerate(reference[h]) if bits < 4.0)
+    mean = {block: sum(values) / len(values) for block, values in errors.items()}
+    assert set(mean) == set(range(16))
+    assert all(abs(mean[block]) < 0.2 for block in range(6))
+    assert all(-4.0 < error < 4.0 for block in range(6) for error in errors[block])
+    assert 0.3 < mean[6] < 0.8
+    assert all(mean[block] > mean[block - 1] + 0.3 for block in range(7, 16))
+    assert mean[15] > 8.0
+
+
+@pytest.mark.parametrize("block", range(7, 16))
+def test_weak_layer_reads_block_exponent_less_five(block):
+    step = 2.0 ** (block - 5)
+    strong = 2.0 ** (block + 9)
+    coupling = 0.005 * strong
+    effective = {(0, 0): (round(strong / step), 0), (1, 0): (round(coupling / step), 0), (1, 1): (0, 0)}
+    result, clamps = model.layer_sinr(effective, 2, block)
+    assert clamps == 1
+    assert abs(result[1] / 64.0 - (block - 5)) < 0.1
 
 
 @pytest.mark.parametrize("block", range(6))
