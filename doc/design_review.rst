@@ -148,6 +148,6 @@ The plan was read against the requirements in three passes before design work st
    * - R23
      - The factor word's clamp flag (bit 253) is written for every group but read by nothing: whitening reads bits 252 to 0, and the factor store has no other reader. A mutant that inverts the flag's set select changes no port.
      - low
-     - None yet. The clamp already reaches STATUS and the report through the factor unit's pulse, so the flag can be dropped from the word in the specification and the RTL.
-     - The mutants check, which lists it as a survivor.
-     - open
+     - The flag served no function, since a clamp reaches STATUS and the report through the factor unit's pulse. It is dropped from the specification, the model and the RTL, and bits 255 to 253 of the factor word are written as zero.
+     - The front-end bench, which compares every factor word with the model's (random_1 fails with the former factor unit), and the model's zero and rank-1 tests, which check the report's clamp bit.
+     - fixed

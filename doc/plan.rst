@@ -116,7 +116,7 @@ Factor
 The factor unit Cholesky-factors C = L L^H column by column. For column j = 0 to 3:
 
 - d = C_jj * 2^11 - sum over k < j of abs(L_jk)^2, exact in units of 2^-22.
-- D_j = sat16(round(d / 2^11)). If D_j < 1, it is set to 1 and the group's clamp flag is set. A clamp also sets STATUS.factor_clamp and the report's clamp bit.
+- D_j = sat16(round(d / 2^11)). If D_j < 1, it is set to 1, and the clamp sets STATUS.factor_clamp and the report's clamp bit.
 - R_j = rsqrt(D_j) in U6.10.
 - For each row i > j: n = C_ij * 2^11 - sum over k < j of L_ik * conj(L_jk), N = sat16(round(n / 2^11)), and L_ij = sat16(round(N * R_j / 2^10)).
 
@@ -151,9 +151,7 @@ Factor word (256 bits, one per group; macro 0 holds bits 127:0):
      - R'3
    * - 252:248
      - e, two's complement
-   * - 253
-     - clamp flag, set when any of the group's four pivots was clamped
-   * - 255:254
+   * - 255:253
      - zero
 
 

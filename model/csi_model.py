@@ -144,14 +144,13 @@ def factor(matrix, size):
 LOWER_ORDER = ((1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2))
 
 
-def factor_word(lower, reciprocal, exponent, clamped):
+def factor_word(lower, reciprocal, exponent):
     word = 0
     for index, key in enumerate(LOWER_ORDER):
         word |= pack_complex(lower[key]) << (32 * index)
     for index, r in enumerate(reciprocal):
         word |= sat_unsigned(round_shift(r, 2), 14) << (192 + 14 * index)
     word |= (exponent & 0x1F) << 248
-    word |= int(clamped) << 253
     return word
 
 
@@ -430,7 +429,7 @@ def evaluate(residual_groups, channel_groups, rank_scale=RANK_SCALE):
         residuals = [unpack_antennas(data) for data in residual_groups[g]]
         normalized, exponent = normalize(covariance(residuals))
         lower, reciprocal, clamps = factor(normalized, ANTENNAS)
-        word = factor_word(lower, reciprocal, exponent, clamps > 0)
+        word = factor_word(lower, reciprocal, exponent)
         report.factor_words.append(word)
         clamped |= clamps > 0
 

@@ -355,7 +355,7 @@ def test_zero_covariance_clamps_every_pivot():
     assert clamps == 4
     assert reciprocal == [rsqrt(1)] * 4
     report = single_report([(zero, channel)])
-    assert (report.factor_words[0] >> 253) & 1 == 1
+    assert report.factor_words[0] >> 253 == 0
     assert report_fields(report.beats[0][1])["clamp"] == 1
 
 
@@ -368,7 +368,8 @@ def test_rank1_covariance_clamps_and_suppresses_interferer():
     other -= steering.T @ (steering.conjugate() @ other) / np.vdot(steering, steering)
     groups = [make_cases.group_words(residuals, aligned), make_cases.group_words(residuals, other * 0.5)]
     report = model.run_detail(make_cases.report_input(groups))[0]
-    assert all((word >> 253) & 1 for word in report.factor_words)
+    assert all(word >> 253 == 0 for word in report.factor_words)
+    assert report.clamped
     assert report_fields(report.beats[0][1])["clamp"] == 1
     aligned_best = max(layer_values(report.sinr_words[h])[0] for h in range(8))
     other_best = max(layer_values(report.sinr_words[32 + h])[0] for h in range(8))
