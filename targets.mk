@@ -1,6 +1,6 @@
 include tools/targets_tools.mk
 
-.PHONY: check-vt check-gating check-power check-recurrence check-utilization check-port-skew check-targets
+.PHONY: check-vt check-gating check-power check-recurrence check-utilization check-port-skew check-targets power-breakdown
 
 # The checks read the layout files as they stand and never start a stage of the flow.
 TARGETS_DIR = $(BUILD)/targets
@@ -100,6 +100,20 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/activity.log $(POWER_DIR)/parasitics.key scri
 check-power: $(POWER_DIR)/SS.power $(POWER_DIR)/TT.power
 	python3 scripts/power_check.py --windows $(POWER_DIR)/windows.log --activity $(POWER_DIR)/activity.log \
 	    --results $(POWER_DIR) --netlist $(NETLIST) --parasitics "$(or $(SPEF),estimated from the placement in $(DEF))"
+
+# IDLE POWER BY CLASS
+# The idle window's standard-cell power at SS on the routed database, by clock class, threshold, cell
+# kind and unit. It reads the idle dump of the power check.
+BREAKDOWN_DIR = $(POWER_DIR)/breakdown
+
+power-breakdown: $(POWER_DIR)/activity.log
+	@mkdir -p $(BREAKDOWN_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=SS BREAKDOWN_DIR=$(BREAKDOWN_DIR) BREAKDOWN_DEF=$(DEF) \
+	    BREAKDOWN_SPEF=$(SPEF) BREAKDOWN_VCD=$(POWER_DIR)/idle_0.vcd SDC_FILE=constraints/func.sdc \
+	    POWER_SCOPE=csi_engine_tb/dut $(OPENROAD_RUN) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/log.txt 2>&1 \
+	    || { tail -20 $(BREAKDOWN_DIR)/log.txt; exit 1; }
+	python3 scripts/power_breakdown.py --classes $(BREAKDOWN_DIR)/classes.txt --instances $(BREAKDOWN_DIR)/SS_instances.txt \
+	    | tee $(BREAKDOWN_DIR)/breakdown.txt
 
 # ALL TARGETS
 # Every check runs, also after a failure, so that one call shows all that fails.
