@@ -528,7 +528,7 @@ Port budgets count from the mean clock arrival at the registers. An estimator in
 
 Every crossing between the clocks is a level through a two-stage synchronizer, or a held bus qualified by one, and is constrained as a maximum delay of one core_clk period without clock latency. Hold is uncertain by 8 ps on both clocks, and hold is timed at FF as well as SS.
 
-Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. Of 14,736 registers at 3 lanes, all but about 100 in the cfg_clk side of the register port and the est_ready path are behind a gate.
+Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. The estimator pins are captured through a gate that opens only when est_valid and est_ready are both high, so the capture register stands still while the block waits for input with est_ready high. est_valid reaches that gate's enable from the pin, within the same 425 ps input budget as the capture register. Of 14,736 registers at 3 lanes, all but about 100 in the cfg_clk side of the register port and the est_ready path are behind a gate.
 
 Floorplan
 ---------
@@ -551,4 +551,10 @@ Full scan uses the ASAP7 SDFH flops, which have only QN, so each chain inverts. 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3d9fe7b, the last change to rtl/. Any later change needs a reason from a report, a review or a failing test. At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.
+The RTL was frozen at commit 3d9fe7b. Any later change needs a reason from a report, a review or a failing test. Three have been made since:
+
+- The MI table's contents take out the log2 line's overstatement (design review R18, the model's tests against an exact log2).
+- The factor word's unread clamp flag is dropped (design review R23).
+- The stream input's capture register and control clock stop while the block waits for input (the idle power breakdown of run r11, design review R24).
+
+At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.

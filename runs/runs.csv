@@ -1,11 +1,13 @@
-run,commit,mac_lanes,stage,wns_ps,tns_ps,hold_ps,overflow,router_drc,cells,cell_area_um2,die_um,record
-r01,861ac78,4,placement,17.3,0,10.2,,,132498,20386,246.8 x 205.7,r01_first_placement.rst
-r02,cc897d7,3 and 4,synthesis,,,,,,102026 and 121689,,,r02_lane_count.rst
-r03,7f608f3,3,placement,14.8,0,10.4,,,100826,15127,221.9 x 185.0,r03_three_lanes.rst
-r04,7816049,4 and 6,bench workload,,,,,,,,,r04_lane_counts_bench.rst
-r05,b6645ae,3,mutants and coverage,,,,,,,,,r05_mutant_survivors.rst
-r06,ba10b70 (working tree),3,placement,,,,,,,,,gated scan outputs; scan-check and reset-check-netlist pass on the placed netlist
-r07,ba10b70,3,routed and GDS,14.8,0,13.2 (FF),9 tracks at global route,0,100751,24062,221.9 x 185.0,r07_first_signoff.rst
-r08,working tree of 9fdd731,3,Vt swap and partial sign-off,21.4 (sign-off),0,13.3 (sign-off FF),,0,,,222.4 x 185.2,r08_vt_swap.rst
-r09,98f3e86,3,GDS and views; partial sign-off and own checks,14.8,0,13.1 (FF),6 tracks at global route (none short),0,99664,,222.4 x 185.2,r09_r10_final_checks.rst
-r10,bf37474,3,GDS; power grid with M7 straps,17.4,0,13.7 (FF),1 track at global route (none short),0,99664,,222.4 x 185.2,r09_r10_final_checks.rst
+run,commit,mac_lanes,stage,wns_ps,tns_ps,hold_ps,overflow,router_drc,signoff_drc,cells,cell_area_um2,die_um,record
+r01,861ac78,4,placement,17.3,0,10.2,,,,132498,20386,246.8 x 205.7,r01_first_placement.rst
+r02,cc897d7,3 and 4,synthesis,,,,,,,102026 and 121689,,,r02_lane_count.rst
+r03,7f608f3,3,placement,14.8,0,10.4,,,,100826,15127,221.9 x 185.0,r03_three_lanes.rst
+r04,7816049,4 and 6,bench workload,,,,,,,,,,r04_lane_counts_bench.rst
+r05,b6645ae,3,mutants and coverage,,,,,,,,,,r05_mutant_survivors.rst
+r06,ba10b70 (working tree),3,placement,,,,,,,,,,gated scan outputs; scan-check and reset-check-netlist pass on the placed netlist
+r07,ba10b70,3,routed and GDS,14.8,0,13.2 (FF),9 tracks at global route,0,723,100751,24062,221.9 x 185.0,r07_first_signoff.rst
+r08,working tree of 9fdd731,3,Vt swap and partial sign-off,21.4 (sign-off),0,13.3 (sign-off FF),,0,not run,,not kept,222.4 x 185.2,r08_vt_swap.rst
+r09,98f3e86,3,GDS and views; partial sign-off and own checks,14.8,0,13.1 (FF),6 tracks at global route (none short),0,0,99664,24030,222.4 x 185.2,r09_r10_final_checks.rst
+r10,bf37474,3,GDS; power grid with M7 straps,17.4,0,13.7 (FF),1 track at global route (none short),0,0,99664,24072,222.4 x 185.2,r09_r10_final_checks.rst
+r11,0e73e2e,3,GDS and views; sign-off stopped at 2526 s (disk full),17.4,0,13.7 (FF),1 track at global route (none short),0,not run,99664,24072,222.4 x 185.2,r11_r12_idle_power.rst
+r12,fe9f2f8 + stream change (RTL of b0260f3),3,GDS; power check,15.8,0,14.0 (FF),1 track at global route (none short),0,not run,99559,24281,222.4 x 185.2,r11_r12_idle_power.rst
