@@ -174,6 +174,8 @@ A residual beat carries one residual vector of a group, and a channel beat one c
 
 A beat transfers at a rising edge of core_clk at which est_valid and est_ready are both high. The sender may change est_valid and the beat in any cycle, and need not hold an offered beat until it transfers. Beats that do not transfer are ignored. est_ready is a register output, so it does not depend on est_valid in the same cycle.
 
+While no input is in progress, est_ready waits for est_valid. It stays low until est_valid has been high at a rising edge, and then rises after the next edge if the engine may take a new input, so the first beat of an input transfers at the third edge at which it is offered at the earliest. est_ready goes on waiting for est_valid until that first beat has passed the skid buffer, two edges after it transfers, so a gap in est_valid just after the first beat can hold est_ready low for a cycle. No beat is lost by it. After that, within the input, est_ready does not wait for est_valid. The sender must raise est_valid without waiting for est_ready, or the link stops.
+
 A report's input is the sequence of beats from the first beat after the previous input's est_last up to and including the next beat with est_last. Its order and the error codes are given in the csi_engine specification, section "Stream order and errors". When a beat breaks a rule, the engine accepts and drops it and the beats after it, up to and including the first beat with est_last, and then sends an error report.
 
 est_ready is registered, so it falls one cycle after the engine decides to stop. A two-entry skid buffer holds the beats that transfer in that time. At the ports this gives two rules:
