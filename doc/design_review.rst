@@ -151,3 +151,15 @@ The plan was read against the requirements in three passes before design work st
      - The flag served no function, since a clamp reaches STATUS and the report through the factor unit's pulse. It is dropped from the specification, the model and the RTL, and bits 255 to 253 of the factor word are written as zero.
      - The front-end bench, which compares every factor word with the model's (random_1 fails with the former factor unit), and the model's zero and rank-1 tests, which check the report's clamp bit.
      - fixed
+   * - R24
+     - Idle power: while the block waits for input with est_ready high, the stream input's 138-bit capture register and its control flops take every clock edge, 0.35 mW of 2.68 mW of idle standard-cell power at SS (run r11). A first fix put est_valid on the capture gate's enable. Then est_valid no longer ends at a register, and the gate's clock reaches it 81 ps ahead of the est\_ registers' mean arrival, against the port-register skew limit of 47 ps (run r12).
+     - high
+     - The capture gate opens on est_ready again, and while no input is in progress est_ready waits for est_valid, read through a pin register of its own that is trusted from the first edge after reset (interface specification, "Estimator stream"). The control gate opens only on a captured or queued beat, a state other than IDLE or a pending pulse. Cases worked through the fix: a first beat offered while idle transfers once, at the third offered edge. An offer withdrawn after one cycle raises est_ready for a cycle and transfers nothing. A gap in est_valid just after the first beat holds est_ready low for one cycle and loses nothing. A sender holding est_valid through a report gets at most one beat after est_last and then every beat in order. A beat queued in IDLE with est_valid low starts the input. A reset with est_valid low, high or unknown leaves est_ready known, and low until est_valid is seen. A sender that waits for est_ready stops the link, which the interface specification forbids. Every est\_ pin ends at a register, and all 16 scan chains flush.
+     - The top-level bench (14 runs) and the four-state reset check, which expect est_ready low after a reset with nothing offered and fail on the former RTL. Directed traces of both fixes, and a lockstep bench of the first fix against the former stream input over five seeds, were run outside the repository. The project's port-register skew check.
+     - fixed: idle 13.8% of full load at SS with the first fix (run r12); the release run measures the second
+   * - R25
+     - The six SRAM clock pins take the ungated clock in every cycle. The SRAMs' typical-only Liberty charges the clock pin's power on every edge, enabled or not, so their estimate is 17.9 mW at idle and at load alike (run r12), eight times the block's standard-cell idle power.
+     - medium
+     - None yet. A clock gate in the store wrapper, enabled by a request, would stop each macro's clock while it has no access, at the cost of a later SRAM clock edge and hold repair at its inputs. The figure rests on the SRAMs' typical-only view and is an estimate.
+     - The power check's SRAM column and the power table of the integration notes.
+     - open
