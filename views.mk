@@ -1,0 +1,46 @@
+.PHONY: check-views check-abstract check-model
+
+# HAND-OFF VIEWS AGAINST THE BLOCK
+# No sign-off check reads the LEF or the Liberty models, so each is held to the routed block here.
+# The comparisons read the views as they stand and never start a stage of the flow.
+VIEWS_DIR ?= $(BUILD)
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_STA = sta -no_splash -threads $(THREADS) -exit
+
+define view_exists
+	@test -f $(1) || { echo "FAIL: no $(1) (make $(2) writes it)"; exit 1; }
+endef
+
+# ABSTRACT
+check-abstract:
+	$(call view_exists,$(VIEWS_DIR)/$(DESIGN).lef,lef)
+	$(call view_exists,$(VIEWS_DIR)/$(VIEW_STAGE).def,vt)
+	python3 scripts/abstract_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(VIEWS_DIR)/$(VIEW_STAGE).def \
+	    --design $(DESIGN)
+
+# TIMING MODELS
+# Each corner's session loads that corner's libraries alone and times the routed netlist with its
+# parasitics and the functional constraints, from which the model was written.
+check-model-%:
+	$(call view_exists,$(VIEWS_DIR)/$(DESIGN)_$*.lib,lib)
+	$(call view_exists,$(VIEWS_DIR)/$(VIEW_STAGE).v,netlist)
+	$(call view_exists,$(VIEWS_DIR)/$(VIEW_STAGE).spef,spef)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) PORT_CORNER=$* PORT_NETLIST=$(VIEWS_DIR)/$(VIEW_STAGE).v \
+	    PORT_SPEF=$(VIEWS_DIR)/$(VIEW_STAGE).spef SDC_FILE=constraints/func.sdc PORT_OUT=$(VIEWS_CHECK_DIR)/$*.ports.new \
+	    $(VIEWS_STA) scripts/port_timing.tcl > $(VIEWS_CHECK_DIR)/$*.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$*.log; exit 1; }
+	mv $(VIEWS_CHECK_DIR)/$*.ports.new $(VIEWS_CHECK_DIR)/$*.ports
+	python3 scripts/model_check.py --liberty $(VIEWS_DIR)/$(DESIGN)_$*.lib --ports $(VIEWS_CHECK_DIR)/$*.ports \
+	    --design $(DESIGN) --corner $* --sdc constraints/func.sdc
+
+# Both corners run, also after a failure, so that one call shows all that differs.
+check-model:
+	@failed=0; \
+	for corner in ss ff; do $(MAKE) --no-print-directory check-model-$$corner || failed=$$((failed + 1)); done; \
+	[ $$failed -eq 0 ]
+
+check-views:
+	@failed=0; \
+	for target in check-abstract check-model; do $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); done; \
+	echo "$$failed view comparisons failed"; \
+	[ $$failed -eq 0 ]
