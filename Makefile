@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/lanes.mk
 -include checks.mk
 -include targets.mk
+-include views.mk
 
 export DESIGN PLATFORM_DIR
 
@@ -188,11 +189,21 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/$(DESIGN)_%.lib.key
 	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODEL_CORNER=$* \
 	    $(LAYOUT_RUN) $(BUILD)/logs/8_model_$*.log flow/timing_model.tcl
 
+# The constraints of each mode as read on the routed block, for integration.
+.PRECIOUS: $(BUILD)/$(DESIGN)_%.sdc.key
+$(BUILD)/$(DESIGN)_%.sdc.key: $(BUILD)/$(VIEW_STAGE).spef FORCE
+	$(call content_key,$(BUILD)/$(VIEW_STAGE).odb $< flow/mode_sdc.tcl $(LATE_SCRIPTS) constraints/$*.sdc,$*)
+
+$(BUILD)/$(DESIGN)_%.sdc: $(BUILD)/$(DESIGN)_%.sdc.key
+	@mkdir -p $(BUILD)/logs
+	env SDC_FILE=constraints/$*.sdc RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODE_SDC=$@ \
+	    $(LAYOUT_RUN) $(BUILD)/logs/8_sdc_$*.log flow/mode_sdc.tcl
+
 lef: $(BUILD)/$(DESIGN).lef
 lib: $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
 netlist: $(BUILD)/$(VIEW_STAGE).v
 spef: $(BUILD)/$(VIEW_STAGE).spef
-sdc: $(BUILD)/$(VIEW_STAGE).sdc
+sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_shift.sdc
 views: gds lef lib netlist spef sdc
 
 # ECO

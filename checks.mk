@@ -139,7 +139,7 @@ signoff:
 	$(MAKE) gds views
 	@status=0; \
 	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-check reset-check reset-check-netlist equivalence check-targets; do \
+	for target in scan-check reset-check reset-check-netlist equivalence check-targets check-views; do \
 	    $(MAKE) $$target || { echo "=== $$target failed"; status=1; }; \
 	done; \
 	exit $$status
