@@ -546,7 +546,7 @@ Data run from the estimator pins on the west edge through the front end in the w
 Scan
 ----
 
-Full scan uses the ASAP7 SDFH flops, which have only QN, so each chain inverts. There are 16 chains: 15 on core_clk and one on cfg_clk, so no chain mixes clocks. Flops are swapped after the floorplan and stitched by location after a first global placement, and no chain ends on a synchronizer's first stage. scan_en drives the clock gates' test inputs and the scan multiplexers through a buffer tree. The project's scan shift simulation flushes every chain.
+Full scan uses the ASAP7 SDFH flops, which have only QN, so every flop of a chain inverts and a chain inverts from scan_in to scan_out when its length is odd. There are 16 chains: 15 on core_clk and one on cfg_clk, so no chain mixes clocks. Flops are swapped after the floorplan and stitched by location after a first global placement, and no chain ends on a synchronizer's first stage. scan_en drives the clock gates' test inputs and the scan multiplexers through a buffer tree. The project's scan shift simulation flushes every chain.
 
 RTL freeze
 ----------
