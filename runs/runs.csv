@@ -9,5 +9,6 @@ r07,ba10b70,3,routed and GDS,14.8,0,13.2 (FF),9 tracks at global route,0,723,100
 r08,working tree of 9fdd731,3,Vt swap and partial sign-off,21.4 (sign-off),0,13.3 (sign-off FF),,0,not run,,not kept,222.4 x 185.2,r08_vt_swap.rst
 r09,98f3e86,3,GDS and views; partial sign-off and own checks,14.8,0,13.1 (FF),6 tracks at global route (none short),0,0,99664,24030,222.4 x 185.2,r09_r10_final_checks.rst
 r10,bf37474,3,GDS; power grid with M7 straps,17.4,0,13.7 (FF),1 track at global route (none short),0,0,99664,24072,222.4 x 185.2,r09_r10_final_checks.rst
-r11,0e73e2e,3,GDS and views; sign-off stopped at 2526 s (disk full),17.4,0,13.7 (FF),1 track at global route (none short),0,not run,99664,24072,222.4 x 185.2,r11_r12_idle_power.rst
-r12,fe9f2f8 + stream change (RTL of b0260f3),3,GDS; power check,15.8,0,14.0 (FF),1 track at global route (none short),0,not run,99559,24281,222.4 x 185.2,r11_r12_idle_power.rst
+r11,0e73e2e,3,GDS and views; sign-off stopped at 2526 s (disk full),17.4,0,13.7 (FF),1 track at global route (none short),0,not run,99664,24072,222.4 x 185.2,r11_r13_idle_power.rst
+r12,fe9f2f8 + stream change (RTL of b0260f3),3,GDS; power check,15.8,0,14.0 (FF),1 track at global route (none short),0,not run,99559,24281,222.4 x 185.2,r11_r13_idle_power.rst
+r13,87b4a3d + est_ready wake-up (d1a32bc without its reset fix),3,GDS; power check,10.5,0,7.6 (FF),2 tracks at global route (none short),0,not run,99025,24070,222.4 x 185.2,r11_r13_idle_power.rst

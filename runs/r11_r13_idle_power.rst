@@ -1,5 +1,5 @@
-r11 and r12: a baseline sign-off, and idle power traced to the stream input
-===========================================================================
+r11 to r13: a baseline sign-off, and idle power traced to the stream input
+==========================================================================
 
 r11: baseline
 -------------
@@ -134,8 +134,22 @@ r12 is that change on top of the MI table (R18) and the clamp flag (R23), built 
      - 17.93 mW
      - 17.93 mW
 
-The idle ratio now meets the limit of 15%. The remaining idle power is leakage (1.45 mW, a third of it in SLVT logic) and the root clock tree (0.69 mW), which reaches the 86 gates on the root tree, 134 ungated flops and the six SRAM clock pins in every cycle. The leakage of r12 is lower than r11's by 0.11 mW because its threshold swap came out differently, not because of the change. No second attempt was made, since one was enough.
+The idle ratio now meets the limit of 15%. The remaining idle power is leakage (1.45 mW, a third of it in SLVT logic) and the root clock tree (0.69 mW), which reaches the 86 gates on the root tree, 134 ungated flops and the six SRAM clock pins in every cycle. The leakage of r12 is lower than r11's by 0.11 mW because its threshold swap came out differently, not because of the change. 
 
 The SRAMs' figure rests on their typical-only Liberty, which charges the clock pin's power on every edge whether or not the macro is enabled. The six SRAM clock pins take the ungated clock, so the estimate stays at 17.9 mW whether the block works or waits. That is not part of the standard-cell ratio. It is listed as design review R25.
 
-What was not run on r12: the sign-off command, and the project's checks other than power. Both run on the release database.
+What was not run on r12: the sign-off command, and the project's checks other than power.
+
+r13: est_ready waits for est_valid
+----------------------------------
+
+The design review of r12's change (R24) found that it broke a rule of the interface specification. est_valid no longer ended at a register, since it reached the capture gate's enable through an AO21, and the project's port-register skew check failed on the routed database:
+
+::
+
+   est_ group: 141 registers, gate CLK at 185.3 ps against the tree mean 266.4 ps
+   spread 81.1 ps (limit 47.0 ps)   FAIL
+
+The gate must sit ahead of the flops that it clocks, so no clock tree can bring its clock to their mean. The capture gate therefore opens on est_ready again. While no input is in progress, est_ready now also waits for est_valid, which a pin register of its own samples, so the capture register stands still while the block is idle and every est\_ pin still ends at a register. The interface specification states the wake-up. A second review found the four-state reset check still expecting est_ready high after reset, est_ready unknown after a reset with est_valid unknown, and the wake-up latency misstated by one edge. Each was fixed before the release run (commit d1a32bc).
+
+r13 is that change before the reset fix, built in a branch by the same flow: +10.5 ps of setup at SS and +7.6 ps of hold at FF in the flow's timing. At SS the idle window draws 2.275 mW of standard-cell power against 16.38 mW over the load window, 13.9%, and the report still takes 47,373 cycles. The release run r14 measures the final RTL.
