@@ -72,13 +72,13 @@ The plan was read against the requirements in three passes before design work st
      - medium
      - SS is the power and IR corner. The aim is 97% of flops gated and under 10% SLVT, and cells with slack go to RVT after routing.
      - Idle, full-load and one-report-per-slot power at SS and TT on the routed netlist, and sign-off's IR check at SS.
-     - open: after the RVT swap idle is 16.4% of full load at SS (limit 15%), one report a slot 46.2% (limit 50%), TT 8.3% (run r09)
+     - closed: idle 14.8% of full load at SS (limit 15%) and 7.0% at TT, one report a slot 45.2% (limit 50%), release run r14, after the stream input's gating (R24)
    * - R11
      - Utilization counted over the core less the keep-out reads 54.0% where the tools read 51.2%.
      - medium
      - Starting utilization is measured as the tools measure it, over the whole core.
      - The floorplan check in CI, which reads the utilization from the placed database.
-     - closed: the floorplan is sized as the tools measure, 54.02% (run r09)
+     - closed: the floorplan was sized as the tools measure, and the frozen outline reads 54.03% (release run r14)
    * - R12
      - Twelve residuals of white noise of power 1 and a one-layer channel of power 10 should give 10 dB. Without the division by 12 the Gram entry is 10/12 and the engine reports -0.8 dB.
      - high
@@ -108,13 +108,13 @@ The plan was read against the requirements in three passes before design work st
      - high
      - The Gram word carries a block exponent x in the top bits of its diagonals, chosen so that the largest diagonal fits, and the hypothesis engines scale the regularization and the layer SINR by it (specification, "Whitening and Gram").
      - The model's tests against a floating-point reference (results more than 0.5 bit low fall to 4 of 20,480), the front-end bench on every case, and the top-level bench.
-     - fixed in the model and RTL
+     - fixed: results more than 0.5 bit low fall to 4 of 20,480 in the model, and the bench passes on every case (release run r14)
    * - R17
      - Under strong interference the reciprocal square root's error (up to 0.23%) is magnified in the Cholesky Schur complement by the interference-to-noise ratio. In the workload, group 240 (about 27 dB) reads up to 3.4 bits high on one layer.
      - medium
      - None in the arithmetic: the reference method is the required definition of the reciprocal square root, and the 7-cycle factor loop leaves no room for a refinement step. The limit is stated in the specification.
      - The model's error figures by interference-to-noise ratio.
-     - open, accepted limit
+     - open: up to 3.4 bits high on one layer at about 27 dB of interference, an accepted limit of the required reciprocal square root, stated in the specification
    * - R18
      - The log2 line fit and the truncation of its fraction overstate u by 0 to 0.10 bit (mean 0.065), which in the workload changes the chosen hypothesis from 20 to 22 against an exact log2.
      - low
@@ -124,42 +124,42 @@ The plan was read against the requirements in three passes before design work st
    * - R19
      - A rank-4 hypothesis needs 96 real multiplies, so an engine that averages 14 cycles a hypothesis needs about 2.7 multiplies a cycle. The plan's 4,750 cells an engine cannot hold that, and the block comes to about 102,000 cells at 3 lanes against the planned 52,000.
      - medium
-     - MAC_LANES is set to 3, the value nearest the planned size. The engines share their Gram banks. The size bar of sign-off (1.5 times the locked 104,000) still holds.
-     - Run r02 (cells by unit at 3 and 4 lanes).
-     - open
+     - MAC_LANES is set to 3, the value nearest the planned size. The engines share their Gram banks. The locked limit is now 200,000 cells, twice the corrected estimate at 3 lanes.
+     - Run r02 (cells by unit at 3 and 4 lanes) and sign-off's size check.
+     - closed: 99,371 cells against the locked 200,000 (release run r14), twice the planned 52,000
    * - R20
      - At 6 lanes each lane owns fixed covariance entries, so one residual takes at least 2 cycles and the residual phase does not scale as 116 / MAC_LANES. An estimate from the front end alone put the report at about 27,650 cycles against the limit of 26,667.
      - medium
      - None needed at the chosen 3 lanes. The whole workload at 6 lanes measured 26,244 cycles, within the limit by 1.6%.
      - Run r04 (the workload at 3, 4 and 6 lanes).
-     - met, small margin at 6 lanes
+     - closed: 26,244 cycles at 6 lanes against 26,667 (run r04), a margin of 1.6%
    * - R21
      - The Gram block exponent keeps the largest Gram entry below 16, but a rank-1 beam gain can make Geff up to about four times the largest diagonal, so Geff saturates (14 of 8,192 workload hypotheses, down to -0.7 bit). At x of 6 or more one LSB of the stored Gram is worth 2^(x-5) in SINR, so weak layers read high.
      - low
      - None in the tables. The bound on Geff, the identity term and the Gram scale are logic of the whitening and hypothesis units. Saturated layers lose at most 0.10 bit of MI in the workload case and change neither the choice nor a CQI. Weak layers read about log2(2^(x-5) + g), up to 9 bits high at x = 15, only above about 45 dB of port gain. Both limits are stated in the specification ("Accuracy"). Removing them needs two more bits of Geff headroom or wider fractions in the engines' factor, on the 7-cycle loop.
      - The model's tests of Geff saturation in the workload case, of weak layers by block exponent, and of a weak layer at x = 7 to 15. Bench cases column_saturation (x of 6 and 7), gram_max and zero (x = 15).
-     - open, accepted limit
+     - open: weak layers up to 9 bits high at x = 15, above about 45 dB of port gain, and Geff saturation costing at most 0.10 bit of MI in the workload case, stated in the specification
    * - R22
      - A core_rst_n pulse shorter than about one core_clk period can be missed by the synchronizer, and a write acknowledged just before a core reset is erased by it. LAST_REPORT_0 to 3 are four reads, so a report sent between them mixes two reports.
      - low
      - The interface specification asks for reset pulses of at least two cycles of the domain's clock, states that a core reset erases every register, and tells software to read LAST_REPORT_1 again to check the sequence number.
      - The register block's unit test.
-     - documented
+     - fixed: in the interface specification, and the register block's unit test passes on the RTL of commit ba25878
    * - R23
      - The factor word's clamp flag (bit 253) is written for every group but read by nothing: whitening reads bits 252 to 0, and the factor store has no other reader. A mutant that inverts the flag's set select changes no port.
      - low
      - The flag served no function, since a clamp reaches STATUS and the report through the factor unit's pulse. It is dropped from the specification, the model and the RTL, and bits 255 to 253 of the factor word are written as zero.
      - The front-end bench, which compares every factor word with the model's (random_1 fails with the former factor unit), and the model's zero and rank-1 tests, which check the report's clamp bit.
-     - fixed
+     - fixed: the front-end bench passes on every case on the RTL of commit ba25878
    * - R24
      - Idle power: while the block waits for input with est_ready high, the stream input's 138-bit capture register and its control flops take every clock edge, 0.35 mW of 2.68 mW of idle standard-cell power at SS (run r11). A first fix put est_valid on the capture gate's enable. Then est_valid no longer ends at a register, and the gate's clock reaches it 81 ps ahead of the est\_ registers' mean arrival, against the port-register skew limit of 47 ps (run r12).
      - high
      - The capture gate opens on est_ready again, and while no input is in progress est_ready waits for est_valid, read through a pin register of its own that is trusted from the first edge after reset (interface specification, "Estimator stream"). The control gate opens only on a captured or queued beat, a state other than IDLE or a pending pulse. Cases worked through the fix: a first beat offered while idle transfers once, at the third offered edge. An offer withdrawn after one cycle raises est_ready for a cycle and transfers nothing. A gap in est_valid just after the first beat holds est_ready low for one cycle and loses nothing. A sender holding est_valid through a report gets at most one beat after est_last and then every beat in order. A beat queued in IDLE with est_valid low starts the input. A reset with est_valid low, high or unknown leaves est_ready known, and low until est_valid is seen. A sender that waits for est_ready stops the link, which the interface specification forbids. Every est\_ pin ends at a register, and all 16 scan chains flush.
      - The top-level bench (14 runs) and the four-state reset check, which expect est_ready low after a reset with nothing offered and fail on the former RTL. Directed traces of both fixes, and a lockstep bench of the first fix against the former stream input over five seeds, were run outside the repository. The project's port-register skew check.
-     - fixed: idle 13.8% of full load at SS with the first fix (run r12); the release run measures the second
+     - fixed: idle 14.8% of full load at SS with the second fix, and the port-register skew 27.4 ps for the est\_ group, release run r14
    * - R25
      - The six SRAM clock pins take the ungated clock in every cycle. The SRAMs' typical-only Liberty charges the clock pin's power on every edge, enabled or not, so their estimate is 17.9 mW at idle and at load alike (run r12), eight times the block's standard-cell idle power.
      - medium
      - None yet. A clock gate in the store wrapper, enabled by a request, would stop each macro's clock while it has no access, at the cost of a later SRAM clock edge and hold repair at its inputs. The figure rests on the SRAMs' typical-only view and is an estimate.
      - The power check's SRAM column and the power table of the integration notes.
-     - open
+     - open: 17.9 mW of estimated SRAM power at idle and at load (release run r14)

@@ -75,7 +75,7 @@ Figures of this database
 
 We measured the figures in these notes on the routed database of release run r14 in build/csi_engine/, which was built from the RTL of commit ba25878. That RTL carries the stream input change of design review R24, in which est_ready waits for est_valid and est_valid ends at registers of its own. Each figure taken from that database is marked with the run's name.
 
-The static drop in Power is from run r10 and is recomputed on the release database.
+The static drop and the power table in Power come from the sign-off report and the power check of the same run.
 
 Pin map
 -------
@@ -395,9 +395,93 @@ The supply pins are the block's M9 straps, 9 of VDD and 9 of VSS, each 1.6 um wi
      - 1.6 um
      - 25 um
 
-The block's static drop is 2.14% of the supply in run r10 at SS, against the 3% that the block and the modem's grid share. The modem's grid then has the remaining 0.86% (5.4 mV at 0.63 V) up to the block's M9 pins, with both copies drawing current. The drop rests on the requirements' estimated SRAM power (see Estimates), and it is recomputed on the release database.
+The block's static drop is 2.14% of the supply (13.5 mV) in release run r14 at SS, with the supply taken ideal at the 9 M9 pin shapes of each net, against the 3% that the block and the modem's grid share. The modem's grid then has the remaining 0.86% (5.4 mV at 0.63 V) up to the block's M9 pins, with both copies drawing current. The drop rests on the requirements' estimated SRAM power (see Estimates).
 
-The power figures at idle, at one report per slot and at full load are added here from the release run.
+Power for the hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power check of release run r14 (commit ba25878) reads the routed netlist and its SPEF with the activity of the testbench's workload, simulated on that netlist without delays. The load window covers one report over 256 groups (167 to 44,793 ns), and the idle window the 20.1 us after it (44,887 to 64,987 ns). One report per 125 us slot weights the two windows by the report time of 44.58 us (47,373 cycles). Standard-cell power of one copy, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and case
+     - internal
+     - switching
+     - leakage
+     - standard cells
+     - against full load
+     - SRAMs, estimate
+   * - SS, full load
+     - 9.110
+     - 6.435
+     - 1.118
+     - 16.662
+     -
+     - 17.94
+   * - SS, one report per slot
+     - 3.625
+     - 2.523
+     - 1.386
+     - 7.533
+     - 45.2% (limit 50%)
+     - 17.93
+   * - SS, idle
+     - 0.584
+     - 0.354
+     - 1.535
+     - 2.473
+     - 14.8% (limit 15%)
+     - 17.93
+   * - TT, full load
+     - 10.705
+     - 8.341
+     - 0.144
+     - 19.189
+     -
+     - 17.94
+   * - TT, one report per slot
+     - 4.259
+     - 3.267
+     - 0.179
+     - 7.705
+     - 40.2%
+     - 17.93
+   * - TT, idle
+     - 0.686
+     - 0.454
+     - 0.198
+     - 1.339
+     - 7.0%
+     - 17.93
+
+The SRAM column is the power of the six macros from their typical-only Liberty views, the same at both corners, and is an estimate. Their clock pins take the ungated clock, so it hardly changes between load and idle (design review R25). Seen from the modem, one idle copy therefore draws about 20.4 mW at SS, of which 17.9 mW is that estimate. Sign-off adds the requirements' SRAM estimates of 2.5 mW for each 256x128 and 1.5 mW for each 256x64 on top of the Liberty figure for its IR analysis.
+
+.. list-table:: Threshold and gating shares, release run r14
+   :header-rows: 1
+
+   * - figure
+     - by cell count
+     - by cell area
+     - limit
+   * - SLVT
+     - 6.55% (7,754)
+     - 6.08% (1,027 um2)
+     - 35% of cells
+   * - LVT
+     - 28.38% (33,614)
+     - 31.60% (5,339 um2)
+     - none
+   * - RVT
+     - 65.07% (77,076)
+     - 62.32% (10,528 um2)
+     - none
+   * - flops behind a clock gate
+     - 99.08% (14,601 of 14,736)
+     -
+     - 92%
+
+The shares by count are the project's Vt check on the routed netlist. The shares by area add the cells' LEF areas over the release DEF, without taps, fill and SRAMs (16,893 um2 in all).
 
 Keep-out
 --------
