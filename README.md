@@ -25,7 +25,7 @@ Every figure below comes from run r14, `make signoff SIGNOFF_ARGS=--record` in a
 | idle power, standard cells | 15% of full load | 14.8% at SS (2.473 of 16.662 mW), 7.0% at TT | check-power |
 | one report per 125 us slot | 50% of full load | 45.2% at SS, 40.2% at TT | check-power |
 | factor recurrence | 7 cycles | 7 cycles | check-recurrence |
-| DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule; LVS clean | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule (the deck ran on 88 of 437 windows); LVS passes, with the GDS's metal traced to the cells' pins, since the kit has no device-level deck | sign-off drc, lvs |
 | scan | full scan, shift at 100 MHz | 16 chains, 14,736 flops, every chain flushed | scan-check, sign-off slack |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r14 |
 
