@@ -9,6 +9,7 @@ include tools/lanes.mk
 -include checks.mk
 -include targets.mk
 -include views.mk
+-include eco.mk
 
 export DESIGN PLATFORM_DIR
 

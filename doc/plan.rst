@@ -530,6 +530,28 @@ Every crossing between the clocks is a level through a two-stage synchronizer, o
 
 Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. The estimator pins are captured through a gate that opens while est_ready is high. While no input is in progress est_ready waits for est_valid, read through a register of its own, so the capture register stands still while the block is idle and every est\_ pin still ends at a register. Of 14,736 registers at 3 lanes, all but about 100 in the cfg_clk side of the register port and the est_ready path are behind a gate.
 
+SRAM clock gates
+----------------
+
+Release 1.1 stops each SRAM macro's clock in every cycle in which that macro has no access. The change is a functional ECO on the routed 1.0 database, so the floorplan, the placement and the clock tree of 1.0 stay as they are apart from the cells that the gates need.
+
+Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock as in 1.0. The lanes take read data from the read register beside the macros, which stays on the ungated tree.
+
+In the layout each gate stands between the macro's leaf buffer copy (clkbuf_sram_0 to 5, which the clock-tree stage places at the clock pin) and the macro's clock pin. The buffer copy keeps its place and its input, and drives only the gate. The gate samples its enable where the macro sampled ce_in in 1.0, one buffer delay later than a gate placed ahead of the copy would.
+
+The figures below are from the kit's SS and FF tables and from the release run r14's database, read at SS for setup and at FF for hold. Run r14 did not time any of the gates, so they are estimates until the ECO's own run.
+
+- Gate size. A macro clock pin is 25 fF. With an input slew of 27 ps, the wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew at SS, far beyond the 60 ps clock slew limit. ICGx8DC gives 36 ps and 43 ps at SS, and 19 ps and 21 ps at FF. The ECO sizes every gate to ICGx8DC. Its clock pin is 5.7 fF, so the buffer copy, which drove the 25 fF macro pin in 1.0, becomes a little faster.
+- Macro clock insertion. The macro clock arrives about 19 ps later at FF and 36 ps later at SS than in 1.0, less the buffer copy's gain.
+- Enable setup. The gate's setup time at SS is 60 to 100 ps, against the macro's 50 ps, and the OR with the reset adds about 25 ps. In r14 the Gram store's ce_in has 25.4 ps and 28.2 ps of setup slack, so a gate fed from the ce_in pin's net would miss by about 30 ps. That net is the output of four hold buffers (about 148 ps at SS), which are there for the macro's 50 ps hold time. The gate's hold time is negative, so each gate's enable is taken from the macro enable's logic ahead of the hold buffers. That leaves about 95 ps for the Gram store's gates. The factor and metric stores' ce_in had 169 to 375 ps.
+- Enable hold. Taken ahead of the hold buffers, the enable's shortest path is shorter than the macro's. The gate's hold time is below zero, and the first placement reads that path at FF.
+- Hold at the macro inputs. In r14 the worst hold slack of any SRAM input pin at FF is 38.8 ps, no pin is below 30 ps and two are below 40 ps. The later macro clock takes about 19 ps from each, which leaves about 20 ps without new hold buffers.
+- Read path. The read register beside the macros is clocked from the ungated tree. The macro-to-register setup slack in r14 is 546.5 ps at the least, and the later macro clock takes about 36 ps of it.
+- Reset in mid-traffic. The gates open at the first core_clk edge of the stretched reset. The requesters are in reset by then, so the macros see edges with ce_in low and make no access.
+- Scan shift. scan_en opens every gate, as in 1.0, so the macros see the shift clock and their contents are not kept across a shift, as before.
+
+The testbench gets a checker, bound into each store wrapper, that fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. It counts each macro's accesses.
+
 Floorplan
 ---------
 
