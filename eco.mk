@@ -29,3 +29,110 @@ eco-source: $(ECO_SOURCE)/patched
 # Its netlist is the reference from which the ECO takes the new cells and their connections.
 eco-synth: eco-source
 	$(ECO_MAKE) $(ECO_BUILD)/synth.v
+
+# NEW CELLS AND THEIR CONES
+$(ECO_BUILD)/9_0_edits.key: FORCE
+	$(call content_key,$(ECO_BUILD)/synth.v $(RELEASE_BUILD)/8_vt.v flow/eco_cones.py)
+
+$(ECO_BUILD)/9_0_edits.tcl: $(ECO_BUILD)/9_0_edits.key
+	python3 flow/eco_cones.py $(ECO_BUILD)/synth.v $(RELEASE_BUILD)/8_vt.v --output $@
+
+# GATE PLACEMENT
+# The release database and its own parasitics, from the threshold swap. The new cells are placed
+# with every cell of the release held, and routed globally.
+ECO_LAYOUT = env SDC_FILE=constraints/func.sdc RELEASE_DB=$(RELEASE_BUILD)/8_vt RESULTS_DIR=$(ECO_BUILD) \
+             REPORTS_DIR=$(ECO_BUILD)/reports ECO_EDITS=$(ECO_BUILD)/9_0_edits.tcl
+
+$(ECO_BUILD)/9_1_eco_place.key: $(ECO_BUILD)/9_0_edits.tcl FORCE
+	$(call content_key,$< $(RELEASE_BUILD)/8_vt.odb $(RELEASE_BUILD)/8_vt.spef flow/eco_place.tcl $(LATE_SCRIPTS) \
+	    constraints/func.sdc)
+
+$(ECO_BUILD)/9_1_eco_place.odb: $(ECO_BUILD)/9_1_eco_place.key
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_LAYOUT) $(LAYOUT_RUN) $(ECO_BUILD)/logs/9_1_eco_place.log flow/eco_place.tcl
+
+eco-place: eco-synth
+	$(MAKE) --no-print-directory $(ECO_BUILD)/9_1_eco_place.odb
+
+# ROUTING, REPAIR AND FILL
+$(ECO_BUILD)/9_eco.key: $(ECO_BUILD)/9_1_eco_place.odb FORCE
+	$(call content_key,$< flow/eco_route.tcl $(LATE_SCRIPTS) constraints/func.sdc)
+
+$(ECO_BUILD)/9_eco.odb: $(ECO_BUILD)/9_eco.key
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_LAYOUT) $(ROUTE_RUN) $(ECO_BUILD)/logs/9_eco.log flow/eco_route.tcl
+
+$(ECO_BUILD)/9_eco.def $(ECO_BUILD)/9_eco.v $(ECO_BUILD)/9_eco.spef $(ECO_BUILD)/9_eco.sdc: $(ECO_BUILD)/9_eco.odb
+
+eco-route: eco-place
+	$(MAKE) --no-print-directory $(ECO_BUILD)/9_eco.odb
+
+# GDS
+$(ECO_BUILD)/9_gds.key: $(ECO_BUILD)/9_eco.odb FORCE
+	$(call content_key,$(ECO_BUILD)/9_eco.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(ECO_BUILD)/9_eco.gds: $(ECO_BUILD)/9_gds.key
+	env GDS_DEF=$(ECO_BUILD)/9_eco.def GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	    GDS_ALLOW_EMPTY='fakeram_.*' $(PYTHON_EXE) flow/gds.py > $(ECO_BUILD)/logs/9_gds.log 2>&1
+
+eco-gds: eco-route
+	$(MAKE) --no-print-directory $(ECO_BUILD)/9_eco.gds
+
+# HAND-OFF VIEWS
+# The rules of the release's views, run on the ECO's folder and stage.
+ECO_STAGE = 9_eco
+ECO_VIEWS = $(ECO_MAKE) VIEW_STAGE=$(ECO_STAGE)
+
+eco-views: eco-gds
+	$(ECO_VIEWS) lef lib netlist spef sdc
+
+# PROJECT CHECKS OF THE ECO
+# The release's checks, on the patched RTL and the ECO's netlist, parasitics and views. The
+# floorplan is the release's, which the ECO keeps.
+ECO_NETLIST = $(ECO_BUILD)/netlists/$(ECO_STAGE).v
+ECO_CHECK = $(ECO_VIEWS) NETLIST=$(ECO_NETLIST) PLACED_NETLIST=$(ECO_NETLIST) EQUIVALENCE_NETLIST=$(ECO_NETLIST) \
+            FLOORPLAN_DEF=$(RELEASE_BUILD)/2_1_floorplan.def CTS_DEF=$(ECO_BUILD)/$(ECO_STAGE).def \
+            CTS_SPEF=$(ECO_BUILD)/$(ECO_STAGE).spef
+ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views
+
+.PHONY: eco-checks check-eco-views eco-place-report
+
+eco-checks:
+	@failed=0; \
+	for target in $(ECO_CHECK_TARGETS); do \
+	    $(ECO_CHECK) $$target || { echo "=== eco $$target failed"; failed=$$((failed + 1)); }; \
+	done; \
+	$(MAKE) --no-print-directory check-eco-views || { echo "=== check-eco-views failed"; failed=$$((failed + 1)); }; \
+	echo "$$failed ECO checks failed"; \
+	[ $$failed -eq 0 ]
+
+# The ECO leaves the abstract as it was, and moves no port arc of the timing models by more than the
+# view comparisons allow. Each model of the ECO is read against the release block's port timing.
+check-eco-views:
+	@status=0; \
+	if cmp $(RELEASE_BUILD)/$(DESIGN).lef $(ECO_BUILD)/$(DESIGN).lef; then \
+	    echo "PASS: the ECO's LEF equals the release's"; \
+	else echo "FAIL: the ECO's LEF differs from the release's"; status=1; fi; \
+	for corner in ss ff; do \
+	    python3 scripts/model_check.py --liberty $(ECO_BUILD)/$(DESIGN)_$$corner.lib \
+	        --ports $(RELEASE_BUILD)/views_check/$$corner.ports --design $(DESIGN) --corner $$corner \
+	        --sdc constraints/func.sdc || status=1; \
+	done; \
+	exit $$status
+
+# FIRST PLACEMENT OF THE GATES
+# Each macro's clock, enable, read and hold figures at SS and at FF, with the release's parasitics
+# for the nets that the ECO left alone.
+eco-place-report:
+	@mkdir -p $(ECO_BUILD)/reports
+	@for corner in ss ff; do \
+	    for stage in $(RELEASE_BUILD)/8_vt $(ECO_BUILD)/9_1_eco_place $(ECO_BUILD)/9_eco; do \
+	        test -f $$stage.odb || continue; \
+	        spef=$$stage.spef; test -f $$spef || spef=$(RELEASE_BUILD)/8_vt.spef; \
+	        env MODEL_CORNER=$$corner REPORT_DB=$$stage.odb REPORT_SPEF=$$spef SDC_FILE=constraints/func.sdc \
+	            $(LAYOUT_RUN) $(ECO_BUILD)/logs/sram_clocks_$$(basename $$stage)_$$corner.log flow/sram_clock_report.tcl \
+	            > /dev/null || exit 1; \
+	        echo "$$(basename $$stage) $$corner"; \
+	        grep '^SRAM CLOCK' $(ECO_BUILD)/logs/sram_clocks_$$(basename $$stage)_$$corner.log; \
+	    done; \
+	done | tee $(ECO_BUILD)/reports/sram_clocks.txt

@@ -27,7 +27,8 @@ proc worst_slack {pins property} {
 
 # MACRO CLOCKS AND PINS
 # Every figure is read at one corner: SS for setup, slew and insertion, FF for hold.
-set header [list macro clock_driver insertion slew ce_in_setup gate_enable_setup read_setup input_hold]
+set header [list macro clock_driver insertion slew ce_in_setup gate_enable_setup gate_enable_hold read_setup \
+                input_hold]
 foreach step $hold_steps {
     lappend header hold_below_$step
 }
@@ -43,8 +44,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set driver_inst [$driver getInst]
     set driver_name "[$driver_inst getName]([[$driver_inst getMaster] getName])"
     set gate_setup ""
+    set gate_hold ""
     if {[string match ICG* [[$driver_inst getMaster] getName]]} {
         set gate_setup [get_property [get_pins [$driver_inst getName]/ENA] slack_max]
+        set gate_hold [get_property [get_pins [$driver_inst getName]/ENA] slack_min]
     }
 
     set inputs {}
@@ -63,7 +66,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set hold [worst_slack $inputs slack_min]
     set row [list $name $driver_name [ps [get_property $clock_pin arrival_max_rise]] \
                  [ps [get_property $clock_pin slew_max]] [ps [get_property [get_pins $name/ce_in] slack_max]] \
-                 [ps $gate_setup] [ps [worst_slack $outputs slack_max]] [ps $hold]]
+                 [ps $gate_setup] [ps $gate_hold] [ps [worst_slack $outputs slack_max]] [ps $hold]]
     foreach step $hold_steps {
         set count 0
         foreach pin $inputs {
