@@ -3,7 +3,9 @@ SYNTHESIS   := gatesyn
 LAYOUT      := laypnr
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
-THREADS     ?= 4
+# The release databases were laid out on 8 threads, and a layout repeats exactly only at the thread
+# count that built it.
+THREADS     ?= 8
 
 # SYNTHESIS
 SYNTH_EFFORT ?= medium
