@@ -129,17 +129,28 @@ ci-floorplan:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# Everything from a clean checkout: the layout to GDS and the hand-off views, the sign-off command,
-# then the project's own checks. Every step runs, also after a failure, and the count closes the run.
+# Everything from a clean checkout: the release 1.0 layout to GDS and its views, the ECO of release
+# 1.1 and its views, the sign-off command on both configurations side by side, then the project's
+# own checks on both databases. Every step runs, also after a failure, and the count closes the run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
+RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
+	$(MAKE) eco-views
 	@status=0; \
-	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-check reset-check reset-check-netlist equivalence check-targets check-views; do \
+	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff_$(DESIGN).log 2>&1 & release=$$!; \
+	signoff run signoff/csi_engine_eco.toml --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff_$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$release || { echo "=== sign-off of release 1.0 failed"; status=1; }; \
+	wait $$eco || { echo "=== sign-off of the ECO failed"; status=1; }; \
+	tail -3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_eco.log; \
+	for target in $(RELEASE_CHECK_TARGETS); do \
 	    $(MAKE) $$target || { echo "=== $$target failed"; status=1; }; \
 	done; \
+	$(MAKE) eco-checks || { echo "=== ECO checks failed"; status=1; }; \
 	exit $$status
