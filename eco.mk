@@ -136,3 +136,9 @@ eco-place-report:
 	        grep '^SRAM CLOCK' $(ECO_BUILD)/logs/sram_clocks_$$(basename $$stage)_$$corner.log; \
 	    done; \
 	done | tee $(ECO_BUILD)/reports/sram_clocks.txt
+
+# PICTURE
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/$(ECO_STAGE).odb
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(ECO_STAGE).def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
+	    PICTURE_PNG=$(ECO_BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl

@@ -184,7 +184,7 @@ foreach edit $edits {
     lassign $edit -> index master output_pin inputs
     lassign [mean_point [dict get $cell_points $index]] x y
     set inst [odb::dbInst_create $block [$db findMaster $master] ${new_cell_prefix}enable_$index]
-    set net [odb::dbNet_create $block ${new_cell_prefix}enable_$index]
+    set net [odb::dbNet_create $block ${new_cell_prefix}enable_net_$index]
     [$inst findITerm $output_pin] connect $net
     foreach {pin source} $inputs {
         connect_source [$inst findITerm $pin] $source $x $y
