@@ -130,7 +130,7 @@ eco-place-report:
 	        test -f $$stage.odb || continue; \
 	        spef=$$stage.spef; test -f $$spef || spef=$(RELEASE_BUILD)/8_vt.spef; \
 	        env MODEL_CORNER=$$corner REPORT_DB=$$stage.odb REPORT_SPEF=$$spef SDC_FILE=constraints/func.sdc \
-	            $(LAYOUT_RUN) $(ECO_BUILD)/logs/sram_clocks_$$(basename $$stage)_$$corner.log flow/sram_clock_report.tcl \
+	            $(LAYOUT_RUN) $(ECO_BUILD)/logs/sram_clocks_$$(basename $$stage)_$$corner.log flow/sram_clocks.tcl \
 	            > /dev/null || exit 1; \
 	        echo "$$(basename $$stage) $$corner"; \
 	        grep '^SRAM CLOCK' $(ECO_BUILD)/logs/sram_clocks_$$(basename $$stage)_$$corner.log; \
