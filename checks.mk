@@ -54,18 +54,20 @@ reset-check-netlist: $(BUILD)/synth.v $(PLACED_NETLIST) $(CELL_MODELS)
 # EQUIVALENCE
 # The prover refuses paths through symbolic links and inputs in its own folder, so it runs in the
 # real folder behind build/ with every input one folder below. Its hints are the inner stages of a
-# second synthesis run, which must give the flow's netlist byte for byte.
+# second synthesis run, which must give the netlist that the layout started from byte for byte.
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
+EQUIVALENCE_HINT_RTL ?= $(RTL_FILES)
+EQUIVALENCE_HINT_SYNTH ?= $(BUILD)/synth.v
 
-equivalence: $(BUILD)/synth.v $(EQUIVALENCE_NETLIST)
+equivalence: $(EQUIVALENCE_HINT_SYNTH) $(EQUIVALENCE_NETLIST)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs/libraries $(EQUIVALENCE_DIR)/synthesis
 	env SYNTH_NETLIST=$(EQUIVALENCE_DIR)/synthesis/synth.v SYNTH_REPORTS=$(EQUIVALENCE_DIR)/synthesis \
 	    SYNTH_STAGES=$(EQUIVALENCE_DIR)/inputs/stages THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	    RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	    RTL_FILES="$(EQUIVALENCE_HINT_RTL)" SDC_FILE=constraints/func.sdc \
 	    $(STAGES_RUN) > $(EQUIVALENCE_DIR)/synthesis/synth.log 2>&1
-	cmp $(EQUIVALENCE_DIR)/synthesis/synth.v $(BUILD)/synth.v
+	cmp $(EQUIVALENCE_DIR)/synthesis/synth.v $(EQUIVALENCE_HINT_SYNTH)
 	$(REFERENCE_RUN) --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES)
 	python3 tests/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/netlist.v --top $(DESIGN) --port scan_out
 	for library in $(CELL_LIBRARIES) $(MACRO_LIBRARIES); do \

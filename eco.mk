@@ -88,9 +88,12 @@ eco-views: eco-gds
 
 # PROJECT CHECKS OF THE ECO
 # The release's checks, on the patched RTL and the ECO's netlist, parasitics and views. The
-# floorplan is the release's, which the ECO keeps.
+# floorplan is the release's, which the ECO keeps. The ECO's netlist is the release's with the
+# gates added, so the prover's hints come from the release's synthesis, while its reference is the
+# patched RTL.
 ECO_NETLIST = $(ECO_BUILD)/netlists/$(ECO_STAGE).v
 ECO_CHECK = $(ECO_VIEWS) NETLIST=$(ECO_NETLIST) PLACED_NETLIST=$(ECO_NETLIST) EQUIVALENCE_NETLIST=$(ECO_NETLIST) \
+            EQUIVALENCE_HINT_RTL="$(RELEASE_RTL)" EQUIVALENCE_HINT_SYNTH=$(RELEASE_BUILD)/synth.v \
             FLOORPLAN_DEF=$(RELEASE_BUILD)/2_1_floorplan.def CTS_DEF=$(ECO_BUILD)/$(ECO_STAGE).def \
             CTS_SPEF=$(ECO_BUILD)/$(ECO_STAGE).spef
 ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views
