@@ -8,12 +8,14 @@ gds = "build/csi_engine_eco/9_eco.gds"
 
 # RELEASE 1.0 AS THE START
 # The ECO adds a clock gate in front of each SRAM macro's clock pin, on the leaf buffer copy that
-# clocked the macro in 1.0, and the cells of the gates' enables. Every other cell keeps its place.
+# clocked the macro in 1.0, and the cells of the gates' enables. Every other cell keeps its place,
+# and the tree keeps its cells and every other sink.
 [frozen]
 start = "build/csi_engine/8_vt.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_factor_store.u_macro_gate_*", "u_gram_store.u_macro_gate_*", "u_metric_store.u_macro_gate_*", "eco_enable_*"]
-reason = "u_*_store.u_macro_gate_*: the six SRAM clock gates that the ECO adds between each leaf buffer copy clkbuf_sram_0 to 5 and its macro's clock pin; eco_enable_*: the inverter of the core reset and the four OR gates of the gates' enables, added by the ECO"
+except = ["u_factor_store.u_macro_gate_*", "u_gram_store.u_macro_gate_*", "u_metric_store.u_macro_gate_*",
+          "u_factor_store.g_wide.u_macro_*", "u_gram_store.g_wide.u_macro_*", "u_metric_store.g_narrow.u_macro_*"]
+reason = "u_*_store.u_macro_gate_*: the six SRAM clock gates that the ECO adds, each between a leaf buffer copy clkbuf_sram_0 to 5 and its macro's clock pin; u_*_store.g_*.u_macro_*: the six SRAM macros, which stay in place and whose clock pins move from the leaf buffer copies to the gates"
 
 # MODES
 [[mode]]
