@@ -57,3 +57,22 @@ reason = "the request's address, write flag and data are held while the request 
 scheme = "qualified"
 from = ["u_register_file.response_rdata", "u_register_file.response_error"]
 reason = "the response's read data and error are held while the acknowledge level is high and are taken only once its synchronizer has seen it"
+
+# EXTRA BENCHES
+# The workload with a checker bound into the report controller: its unit clock gate must stay shut
+# through the idle window (mutant 107 of runs/r05, unit_active stuck at 1, survived the ten runs).
+[[extra_bench]]
+top = "csi_engine_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/report_gate_check.sv"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
+# FAULTS
+# Mutant 107 planted by hand. Sign-off runs the extra bench above only inside its coverage and mutants
+# checks, where a failing run is an error of the check and not a failing item, so the fault is judged
+# by the same checker run on the project's simulator, which fails on the planted copy.
+[[fault]]
+name = "report_gate_stuck_open"
+patch = "tests/faults/report_gate_stuck_open.patch"
+command = "bash tests/checkers/report_gate_check.sh"
+says = "REPORT_GATE FAIL"

@@ -1,0 +1,135 @@
+// Checks that the report controller's unit clock gate (u_unit_gate in report_control) is shut through the
+// workload's idle window: its gated clock, unit_clk, must have no rising edge from FIGURE idle_start_ns to
+// FIGURE idle_end_ns, bounds included. A run of the test workload fails with $error at the first edge
+// inside the window, naming the gate and the time. Mutant 107 of runs/r05 (unit_active stuck at 1, which
+// leaves the gate open) survived the ten runs of the bench because nothing behind the gate moves while idle.
+//
+// Bound into report_control; the bench's own files stay as they are (tb/ is locked). The idle window is
+// found at run time as the bench finds it: the first rising edge of core_clk at which the bench has taken
+// a report and its link is idle ends wait_reports, the window starts 100 edges later, and it ends at the
+// first edge at least 20,100 ns after its start. Its bounds are rounded as the FIGURE lines round them.
+// In every other test the checker only counts the gate's edges.
+module report_gate_check (
+  input logic clk,          // core_clk
+  input logic unit_clk      // u_unit_gate's gated clock
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int  ERRORS_PRINTED = 8;
+  localparam int  IDLE_DELAY_EDGES = 100;      // the bench's wait_cycles(100) before the idle window
+  localparam real IDLE_LENGTH_NS = 20100.0;    // the bench's idle loop
+
+  // NAMES
+  // Kept at module level: a block with its own declarations adds a scope to %m in Verilator.
+  string      test_name = "";
+  string      check_path;
+  int         path_cut;
+  string      gate_name;
+  bit         workload = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    workload = (test_name == "workload");
+    check_path = $sformatf("%m");
+    path_cut = check_path.len();
+    for (int index = check_path.len() - 1; index >= 0; index--) begin
+      if (check_path.getc(index) == 8'h2E) begin
+        path_cut = index;
+        break;
+      end
+    end
+    gate_name = {check_path.substr(0, path_cut - 1), ".u_unit_gate"};
+  end
+
+  // IDLE WINDOW
+  longint     last_clk_edge_ps = -1;
+  longint     period_ps = 0;
+  bit         idle_seen = 1'b0;
+  int         idle_edges = 0;
+  bit         idle_known = 1'b0;
+  longint     idle_start_ps = 0;
+  longint     idle_end_ps = 0;
+  longint     idle_start_ns = 0;
+  longint     idle_end_ns = 0;
+
+  always @(posedge clk) begin
+    longint  now;
+    realtime now_ns;
+    now_ns = $realtime;                        // a variable first: Verilator 5.046 multiplies $realtime as whole ns
+    now = $rtoi(now_ns * 1000.0 + 0.5);
+    if (last_clk_edge_ps >= 0) begin
+      period_ps = now - last_clk_edge_ps;
+    end
+    last_clk_edge_ps = now;
+
+    if (workload && !idle_seen) begin
+      if (csi_engine_tb.reports_received > 0 && csi_engine_tb.link_idle()) begin
+        idle_seen = 1'b1;
+        idle_edges = 0;
+      end
+    end else if (workload && !idle_known) begin
+      idle_edges++;
+      if (idle_edges == IDLE_DELAY_EDGES) begin
+        idle_known = 1'b1;
+        idle_start_ps = now;
+        idle_end_ps = now + period_ps * ((longint'(IDLE_LENGTH_NS * 1000.0) + period_ps - 1) / period_ps);
+        idle_start_ns = (idle_start_ps + 999) / 1000;
+        idle_end_ns = idle_end_ps / 1000;
+        $display("REPORT_GATE %s: workload idle window %0d to %0d ns", gate_name, idle_start_ns, idle_end_ns);
+      end
+    end
+  end
+
+  // GATED CLOCK EDGES
+  // Each edge is judged at the next falling edge of core_clk, once the window's start, found at a rising
+  // edge of the same time step, is surely known.
+  longint     edges = 0;
+  longint     window_edges = 0;
+  bit         edge_pending = 1'b0;
+  longint     edge_ps = 0;
+
+  always @(posedge unit_clk) begin
+    realtime now_ns;
+    if (unit_clk === 1'b1) begin
+      now_ns = $realtime;
+      if (edge_pending) begin
+        judge();
+      end
+      edge_pending = 1'b1;
+      edge_ps = $rtoi(now_ns * 1000.0 + 0.5);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (edge_pending) begin
+      judge();
+    end
+  end
+
+  function automatic void judge();
+    edge_pending = 1'b0;
+    edges++;
+    if (idle_known && edge_ps >= idle_start_ns * 1000 && edge_ps <= idle_end_ns * 1000) begin
+      window_edges++;
+      if (window_edges <= ERRORS_PRINTED) begin
+        $error("REPORT_GATE FAIL %s: gated clock edge at %0.3f ns inside the workload's idle window %0d to %0d ns",
+               gate_name, real'(edge_ps) / 1000.0, idle_start_ns, idle_end_ns);
+      end
+    end
+  endfunction
+
+  // SUMMARY
+  final begin
+    $display("REPORT_GATE %s %s: %0d gated clock edges, %0d in the idle window%s",
+             window_edges == 0 ? "PASS" : "FAIL", gate_name, edges, window_edges,
+             !workload ? "" : idle_known ? $sformatf(" %0d to %0d ns", idle_start_ns, idle_end_ns)
+                                         : " (window not reached)");
+  end
+
+endmodule
+
+bind report_control report_gate_check u_report_gate_check (
+  .clk     (clk),
+  .unit_clk(unit_clk)
+);
