@@ -137,7 +137,8 @@ ci-floorplan:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views
+RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \
+                        check-report-gate
 
 .PHONY: signoff
 signoff:
@@ -156,3 +157,20 @@ signoff:
 	done; \
 	$(MAKE) eco-checks || { echo "=== ECO checks failed"; status=1; }; \
 	exit $$status
+
+# REPORT CONTROLLER'S GATE AT IDLE
+# The workload with the checker bound into the report controller. Sign-off runs the same checker as
+# an extra bench, inside its coverage and mutants checks.
+REPORT_GATE_LOG = $(BUILD)/report_gate/workload.log
+
+.PHONY: check-report-gate
+check-report-gate:
+	@mkdir -p $(dir $(REPORT_GATE_LOG))
+	@status=0; \
+	$(call target_rtl_sim,$(SIM_MODELS) $(RTL_FILES) tb/csi_engine_tb_pkg.sv tb/csi_engine_tb.sv \
+	    tests/checkers/report_gate_check.sv,+test=workload) > $(REPORT_GATE_LOG) 2>&1 || status=1; \
+	grep -a -E "^REPORT_GATE|REPORT_GATE FAIL" $(REPORT_GATE_LOG) | head -12; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(REPORT_GATE_LOG) || grep -q "REPORT_GATE FAIL" $(REPORT_GATE_LOG); then \
+	    echo "FAIL: report gate check (log $(REPORT_GATE_LOG))"; exit 1; \
+	fi; \
+	echo "PASS: report gate check, the report controller's unit gate is shut through the idle window"

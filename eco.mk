@@ -96,9 +96,10 @@ ECO_CHECK = $(ECO_VIEWS) NETLIST=$(ECO_NETLIST) PLACED_NETLIST=$(ECO_NETLIST) EQ
             EQUIVALENCE_HINT_RTL="$(RELEASE_RTL)" EQUIVALENCE_HINT_SYNTH=$(RELEASE_BUILD)/synth.v \
             FLOORPLAN_DEF=$(RELEASE_BUILD)/2_1_floorplan.def CTS_DEF=$(ECO_BUILD)/$(ECO_STAGE).def \
             CTS_SPEF=$(ECO_BUILD)/$(ECO_STAGE).spef
-ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views
+ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \
+                    check-report-gate check-sram-clocks
 
-.PHONY: eco-checks check-eco-views eco-place-report
+.PHONY: eco-checks check-eco-views eco-place-report check-sram-clocks
 
 eco-checks:
 	@failed=0; \
@@ -107,6 +108,31 @@ eco-checks:
 	done; \
 	$(MAKE) --no-print-directory check-eco-views || { echo "=== check-eco-views failed"; failed=$$((failed + 1)); }; \
 	echo "$$failed ECO checks failed"; \
+	[ $$failed -eq 0 ]
+
+# MACRO CLOCKS IN THE BENCH
+# Every run of the bench on the patched RTL, with the checker that the ECO's patches add bound into
+# each store wrapper. It runs from the top folder, outside the ECO's sub-make.
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+SRAM_CLOCK_DIR = $(ECO_BUILD)/sram_clock_check
+
+check-sram-clocks: eco-source
+	@mkdir -p $(SRAM_CLOCK_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(SRAM_CLOCK_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+	    status=0; \
+	    $(call target_rtl_sim,$(SIM_MODELS) $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/csi_engine_tb_pkg.sv \
+	        $(ECO_SOURCE)/tb/csi_engine_tb.sv $(ECO_SOURCE)/tb/sram_clock_check.sv,$$(echo $$run | tr ',' ' ')) \
+	        > $$log 2>&1 || status=1; \
+	    if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "SRAM_CLOCK FAIL" $$log; then \
+	        grep -a -m 4 "SRAM_CLOCK FAIL" $$log; echo "FAIL: $$run (log $$log)"; failed=$$((failed + 1)); \
+	    else \
+	        echo "PASS: $$run, $$(grep -c '^SRAM_CLOCK PASS' $$log) macros"; \
+	    fi; \
+	done; \
+	grep -h "^SRAM_CLOCK PASS" $(SRAM_CLOCK_DIR)/_test_workload.log 2>/dev/null; \
+	echo "$$failed bench runs failed the SRAM clock check"; \
 	[ $$failed -eq 0 ]
 
 # The ECO leaves the abstract as it was, and moves no port arc of the timing models by more than the

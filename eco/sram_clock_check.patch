@@ -1,28 +1,9 @@
-Release 1.1 ECO test: tb/sram_clock_check.sv, a checker bound into every sram_pair. It fails a run when a
-macro's clock pin rises in a cycle whose ce_in is low (unless the store's reset or scan_en held the gate
-open) or inside the workload's idle window, and counts each macro's accesses.
+Checker of the SRAM clock gates, added to the testbench of the patched copy.
 
 --- /dev/null
 +++ b/tb/sram_clock_check.sv
-@@ -0,0 +1,226 @@
-+// Release 1.1 ECO: checks the clock pins of both SRAM macros of every store (sram_pair), which the ECO
-+// gives one clock gate each. Bound into every sram_pair instance, the checker fails the run with $error
-+//  (a) when a macro's clock pin rises in a core_clk cycle whose ce_in (macro_enable[i]), sampled at
-+//      core_clk's rising edge before the flops update, is low, unless the store's reset or scan_en held
-+//      the gate open at that edge (a clock gate forced open by either lets every edge through);
-+//  (b) when any macro clock edge falls inside the workload's idle window, the window that the bench
-+//      prints as FIGURE idle_start_ns and idle_end_ns, bounds included.
-+// It counts every access (a macro clock edge with ce_in high), so a run shows that accesses still land,
-+// and prints one summary line per macro when the run ends.
-+//
-+// The gated edge comes in a later delta than core_clk's, after a simulator may have run the flops that
-+// move ce_in, so ce_in, reset and scan_en are sampled at core_clk's edge and each macro edge is judged
-+// at the next falling edge of core_clk, when every process of the rising edge has run.
-+//
-+// The idle window is found at run time as the bench finds it: in the test workload, the first rising
-+// edge at which the bench has taken a report and its link is idle ends wait_reports, the window starts
-+// 100 edges later, and it ends at the first edge at least 20,100 ns after its start. Its bounds are
-+// rounded as the FIGURE lines round them (start up, end down).
+@@ -0,0 +1,213 @@
++// Checker bound into every store wrapper: an SRAM macro is clocked only in a cycle with an access.
 +module sram_clock_check #(
 +  parameter int HALF_BITS = 128
 +) (
@@ -39,8 +20,8 @@ open) or inside the workload's idle window, and counts each macro's accesses.
 +  localparam real IDLE_LENGTH_NS = 20100.0;    // the bench's idle loop
 +
 +  // MACRO CLOCK PINS
-+  // Read at the macros themselves, so the check holds whatever drives them: the gate of release 1.1
-+  // or core_clk itself in release 1.0. The names are found upward, in the sram_pair around the checker.
++  // Read at the macros themselves, so the check holds whatever drives them, a gate or core_clk itself.
++  // The names are found upward, in the store wrapper around the checker.
 +  logic [1:0] pin_clk;
 +
 +  if (HALF_BITS == 128) begin : g_pins_wide
@@ -80,7 +61,9 @@ open) or inside the workload's idle window, and counts each macro's accesses.
 +  end
 +
 +  // CORE_CLK EDGE
-+  // Sampled in the edge's own time step, before any nonblocking update of that edge.
++  // The gated edge comes a delta later than core_clk's, after the flops that move ce_in may have run.
++  // The enables are sampled here, before any nonblocking update of the edge, and each macro edge is
++  // judged at the next falling edge, when every process of the rising edge has run.
 +  bit         armed = 1'b0;                    // the store's reset has been seen: judge nothing before
 +  longint     clk_edge_ps = -1;
 +  longint     last_clk_edge_ps = -1;
@@ -91,6 +74,8 @@ open) or inside the workload's idle window, and counts each macro's accesses.
 +  logic       open_at_edge = 1'b0;
 +
 +  // IDLE WINDOW
++  // Found as the workload finds it: 100 edges after the first edge with every report taken and the
++  // link idle, for 20,100 ns, with the bounds rounded as the FIGURE lines round them.
 +  bit         idle_seen = 1'b0;                // the first edge after the last report, with the link idle
 +  int         idle_edges = 0;
 +  bit         idle_known = 1'b0;

@@ -70,9 +70,9 @@ timescale = "1ns/1ps"
 # FAULTS
 # Mutant 107 planted by hand. Sign-off runs the extra bench above only inside its coverage and mutants
 # checks, where a failing run is an error of the check and not a failing item, so the fault is judged
-# by the same checker run on the project's simulator, which fails on the planted copy.
+# by the same checker on the project's simulator.
 [[fault]]
 name = "report_gate_stuck_open"
 patch = "tests/faults/report_gate_stuck_open.patch"
-command = "bash tests/checkers/report_gate_check.sh"
+command = "make check-report-gate"
 says = "REPORT_GATE FAIL"

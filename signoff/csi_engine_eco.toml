@@ -69,6 +69,32 @@ scheme = "qualified"
 from = ["u_register_file.response_rdata", "u_register_file.response_error"]
 reason = "the response's read data and error are held while the acknowledge level is high and are taken only once its synchronizer has seen it"
 
+# EXTRA BENCHES
+# The bind that checks the macro clocks reaches inside the design, which the design's own bench may
+# not, so both checkers run as extra benches, inside the coverage and mutants checks.
+[[extra_bench]]
+top = "csi_engine_tb"
+files = ["build/csi_engine_eco/source/tb/csi_engine_tb_pkg.sv", "build/csi_engine_eco/source/tb/csi_engine_tb.sv",
+         "build/csi_engine_eco/source/tb/sram_clock_check.sv"]
+plusargs = ["+test=workload", "+test=core_reset"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "csi_engine_tb"
+files = ["build/csi_engine_eco/source/tb/csi_engine_tb_pkg.sv", "build/csi_engine_eco/source/tb/csi_engine_tb.sv",
+         "tests/checkers/report_gate_check.sv"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
+# FAULTS
+# The patched copy without the gates is the release 1.0 RTL with the checker, on which every run of
+# the bench must fail the macro clock check.
+[[fault]]
+name = "sram_gates_removed"
+patch = "tests/faults/sram_gates_removed.patch"
+command = "make check-sram-clocks"
+says = "SRAM_CLOCK FAIL"
+
 # TARGETS OF THE ECO
 # The SRAMs' clocks stop over the idle window, which alone takes 5.3 mW off the window's average.
 [[goal]]

@@ -1,15 +1,5 @@
 #!/bin/bash
-# Shows that the view comparisons can fail. Each runs once on the release views as they stand, where
-# it must pass, and once on a copy damaged on purpose, where it must fail and name the damage:
-#   scripts/abstract_check.py  on a LEF whose pin est_data[0] is moved 0.96 um north
-#   scripts/model_check.py     on an SS Liberty model whose late rise arc core_clk -> rpt_data[0] is 5 ps
-#                              slower than the block (tolerance 2 ps)
-# The views are only read; the damaged copies and the logs go to OUT_DIR.
-#
-# usage, from the repository's root:  tests/views_on_bad_inputs.sh [VIEWS_DIR [OUT_DIR]]
-#   VIEWS_DIR  holds csi_engine.lef, 8_vt.def, csi_engine_ss.lib and views_check/ss.ports
-#              (default build/csi_engine, as make views and make check-model write them)
-#   OUT_DIR    default ${TMPDIR:-/tmp}/views_on_bad_inputs
+# usage: tests/views_on_bad_inputs.sh [VIEWS_DIR [OUT_DIR]], from the top folder
 set -u
 
 VIEWS=${1:-build/csi_engine}

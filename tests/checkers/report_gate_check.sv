@@ -1,14 +1,4 @@
-// Checks that the report controller's unit clock gate (u_unit_gate in report_control) is shut through the
-// workload's idle window: its gated clock, unit_clk, must have no rising edge from FIGURE idle_start_ns to
-// FIGURE idle_end_ns, bounds included. A run of the test workload fails with $error at the first edge
-// inside the window, naming the gate and the time. Mutant 107 of runs/r05 (unit_active stuck at 1, which
-// leaves the gate open) survived the ten runs of the bench because nothing behind the gate moves while idle.
-//
-// Bound into report_control; the bench's own files stay as they are (tb/ is locked). The idle window is
-// found at run time as the bench finds it: the first rising edge of core_clk at which the bench has taken
-// a report and its link is idle ends wait_reports, the window starts 100 edges later, and it ends at the
-// first edge at least 20,100 ns after its start. Its bounds are rounded as the FIGURE lines round them.
-// In every other test the checker only counts the gate's edges.
+// Checker bound into the report controller: its unit clock gate stays shut through the idle window.
 module report_gate_check (
   input logic clk,          // core_clk
   input logic unit_clk      // u_unit_gate's gated clock
@@ -43,6 +33,9 @@ module report_gate_check (
   end
 
   // IDLE WINDOW
+  // Found as the workload finds it: 100 edges after the first edge with every report taken and the
+  // link idle, for 20,100 ns, with the bounds rounded as the FIGURE lines round them. Mutant 107 of
+  // run r05 (unit_active stuck at 1) leaves the gate open here, and no port shows it.
   longint     last_clk_edge_ps = -1;
   longint     period_ps = 0;
   bit         idle_seen = 1'b0;
