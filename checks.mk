@@ -117,6 +117,7 @@ ci-units:
 ci-reset: reset-check
 
 ci-signoff:
+	signoff validate signoff/csi_engine_eco.toml
 	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
 ci-flow:
