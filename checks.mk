@@ -137,7 +137,7 @@ ci-floorplan:
 # own checks on both databases. Every step runs, also after a failure, and the count closes the run.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \
                         check-report-gate
 
