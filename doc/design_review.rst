@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
+The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. The release 1.1 plan, which gates the SRAM clocks, was read by a reader with no part in it and gave case R26. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,9 @@ The plan was read against the requirements in three passes before design work st
      - None yet. A clock gate in the store wrapper, enabled by a request, would stop each macro's clock while it has no access, at the cost of a later SRAM clock edge and hold repair at its inputs. The figure rests on the SRAMs' typical-only view and is an estimate.
      - The power check's SRAM column and the power table of the integration notes.
      - open: 17.9 mW of estimated SRAM power at idle and at load (release run r14)
+   * - R26
+     - Release 1.1's Liberty models are not those of release 1.0, although its LEF is the same byte for byte and no port arc moves by more than 0.03 ps. The gated SRAM clock pins are the block's latest clock sinks, so core_clk's max_clock_tree_path at 20 ps input transition rises from 300.0 to 327.1 ps at SS and from 190.1 to 205.5 ps at FF, and the FF min_pulse_width arc on core_clk moves by 3.7 ps. The ECO's view comparison reads only the LEF and the port arcs, so it passes. The integration notes still give the release 1.0 figures, with the SRAM clock pins at 299 to 325 ps at SS and an error of about 45 ps for a top-level tree balanced to the max arc. On the ECO database these are 320 to 353 ps and about 73 ps. A top-level timer that takes the block's latency from these arcs while its own clock is still ideal, as OpenSTA does, sees the block move although its ports have not.
+     - low
+     - The release 1.1 integration notes give the ECO's clock-tree arcs and SRAM clock arrivals at both corners and state that the port arcs are unchanged. The ECO's view comparison also reads the clock-tree and pulse-width arcs against release 1.0 and fails on a change larger than the one stated there.
+     - The ECO's view comparison against release 1.0, with the clock-tree and pulse-width arcs added.
+     - open
