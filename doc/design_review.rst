@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. The release 1.1 plan, which gates the SRAM clocks, was read by a reader with no part in it and gave case R26. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
+The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. The release 1.1 plan, which gates the SRAM clocks, was read twice by readers with no part in it. The first reading gave cases E1 to E5, which changed the plan before the ECO script was written, and the second gave case R26. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +160,42 @@ The plan was read against the requirements in three passes before design work st
    * - R25
      - The six SRAM clock pins take the ungated clock in every cycle. The SRAMs' typical-only Liberty charges the clock pin's power on every edge, enabled or not, so their estimate is 17.9 mW at idle and at load alike (run r12), eight times the block's standard-cell idle power.
      - medium
-     - None yet. A clock gate in the store wrapper, enabled by a request, would stop each macro's clock while it has no access, at the cost of a later SRAM clock edge and hold repair at its inputs. The figure rests on the SRAMs' typical-only view and is an estimate.
-     - The power check's SRAM column and the power table of the integration notes.
-     - open: 17.9 mW of estimated SRAM power at idle and at load (release run r14)
+     - Release 1.1 adds a clock gate for each macro in the store wrapper, opened by the macro's own enable and forced open by the reset and scan_en, by a functional ECO on the 1.0 database (specification, "SRAM clock gates"). The figures rest on the SRAMs' typical-only view and are estimates.
+     - The power check's SRAM column, the SRAM clock check in the bench, and the power table of the integration notes.
+     - fixed in release 1.1: 2.458 mW of estimated SRAM power at load and 0.773 mW at idle, all of it the macros' leakage (run r15)
    * - R26
      - Release 1.1's Liberty models are not those of release 1.0, although its LEF is the same byte for byte and no port arc moves by more than 0.03 ps. The gated SRAM clock pins are the block's latest clock sinks, so core_clk's max_clock_tree_path at 20 ps input transition rises from 300.0 to 327.1 ps at SS and from 190.1 to 205.5 ps at FF, and the FF min_pulse_width arc on core_clk moves by 3.7 ps. The ECO's view comparison reads only the LEF and the port arcs, so it passes. The integration notes still give the release 1.0 figures, with the SRAM clock pins at 299 to 325 ps at SS and an error of about 45 ps for a top-level tree balanced to the max arc. On the ECO database these are 320 to 353 ps and about 73 ps. A top-level timer that takes the block's latency from these arcs while its own clock is still ideal, as OpenSTA does, sees the block move although its ports have not.
      - low
-     - The release 1.1 integration notes give the ECO's clock-tree arcs and SRAM clock arrivals at both corners and state that the port arcs are unchanged. The ECO's view comparison also reads the clock-tree and pulse-width arcs against release 1.0 and fails on a change larger than the one stated there.
-     - The ECO's view comparison against release 1.0, with the clock-tree and pulse-width arcs added.
-     - open
+     - The release 1.1 integration notes give the clock-tree and pulse-width arcs of the 1.1 models and the SRAM clock arrivals at both corners, and state that the port arcs are unchanged. The ECO's view comparison still reads only the LEF and the port arcs, which the notes say.
+     - The integration notes, "Views" and "Clocks", with the arcs read from the models of the release run r16.
+     - closed: the notes give r16's arcs
+   * - E1
+     - The wrapper's ICGx2 cannot drive a macro clock pin (25 fF) in place of its leaf buffer copy. By the kit's tables it gives a slew near 96 ps at TT against the 60 ps clock-pin limit, and about 21 ps more insertion at FF than the BUFx12f copy, which every SRAM input pin loses in hold margin.
+     - high
+     - The leaf buffer copies stay, and each gate stands between its copy and the macro's clock pin, sized to ICGx8DC in the layout (36 ps and 43 ps of delay and slew at SS into 25 fF). The RTL keeps the wrapper's ICGx2, since equivalence takes a gate's size as the same function. No SRAM input pin was under 28 ps of hold at FF in the first placement, so no hold repair was needed.
+     - The SRAM clock report of the first placement and of the routed ECO (run r15), sign-off's clocks, electrical and slack checks.
+     - closed: macro clock slew at most 37.2 ps at SS, insertion 12 to 16 ps later at FF, worst SRAM input hold 23.6 ps at FF (run r15)
+   * - E2
+     - The [frozen] exceptions left out removed and resized cells. Putting the gate where clkbuf_sram_N stands removes six start cells, and placement and clock_tree fail on a removed or changed cell.
+     - medium
+     - The ECO removes, resizes and moves no cell of the release, and adds 11. The exceptions name the six gates and the six macros, whose clock pins move from the buffer copies to the gates, each with its reason.
+     - Sign-off's frozen check on the ECO configuration.
+     - closed: frozen passes 7 of 7 items (run r15, --only frozen)
+   * - E3
+     - The first-placement table looked at the read path, which has several hundred ps of slack, and not at the gate enable, which samples its enable earlier than the macro sampled ce_in and passes an OR with the reset.
+     - medium
+     - The table gives r14's ce_in slack against the gate enable's setup slack at SS, and the enable's hold at FF, store by store. The enable is taken ahead of the hold buffers on ce_in, which gives the Gram store's gates 97 ps where its ce_in had 25.4 ps.
+     - ``make eco-place-report`` and the table of run r15.
+     - closed: gate enable setup at least 70.4 ps at SS after the route (run r15)
+   * - E4
+     - A test of "no macro clock edge while the enable is low" fails on correct RTL under reset, since the reset forces the gates open while the requesters are in reset.
+     - low
+     - The SRAM clock checker allows an edge with ce_in low only while the store's reset or scan_en holds the gate open, and counts those edges apart.
+     - ``make check-sram-clocks`` over the ten bench runs, and the fault sram_gates_removed of the ECO configuration.
+     - closed: the ten runs pass on the patched RTL with 42 reset-opened edges a macro, and all ten fail without the gates (run r15)
+   * - E5
+     - An ECO that reads sign-off's SPEF must wait for the release's sign-off run, because each sign-off run empties its output folder.
+     - low
+     - The ECO reads the threshold swap's own SPEF (8_vt.spef) beside the release database, and its stage key holds that file.
+     - ``make eco-place`` from a clean checkout.
+     - closed: the ECO of run r15 read 8_vt.spef

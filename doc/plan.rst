@@ -535,22 +535,22 @@ SRAM clock gates
 
 Release 1.1 stops each SRAM macro's clock in every cycle in which that macro has no access. The change is a functional ECO on the routed 1.0 database, so the floorplan, the placement and the clock tree of 1.0 stay as they are apart from the cells that the gates need.
 
-Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock as in 1.0. The lanes take read data from the read register beside the macros, which stays on the ungated tree.
+Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock as in 1.0. The read register beside the macros keeps its own gate, which opens a cycle after an issued read, and takes its clock from the core tree as before.
 
 In the layout each gate stands between the macro's leaf buffer copy (clkbuf_sram_0 to 5, which the clock-tree stage places at the clock pin) and the macro's clock pin. The buffer copy keeps its place and its input, and drives only the gate. The gate samples its enable where the macro sampled ce_in in 1.0, one buffer delay later than a gate placed ahead of the copy would.
 
-The figures below are from the kit's SS and FF tables and from the release run r14's database, read at SS for setup and at FF for hold. Run r14 did not time any of the gates, so they are estimates until the ECO's own run.
+The figures below were worked out from the kit's SS and FF tables and from the release run r14's database, read at SS for setup and at FF for hold, before the ECO was written. The ECO's first build, run r15, measured them on the routed database, and its figures follow each estimate.
 
 - Gate size. A macro clock pin is 25 fF. With an input slew of 27 ps, the wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew at SS, far beyond the 60 ps clock slew limit. ICGx8DC gives 36 ps and 43 ps at SS, and 19 ps and 21 ps at FF. The ECO sizes every gate to ICGx8DC. Its clock pin is 5.7 fF, so the buffer copy, which drove the 25 fF macro pin in 1.0, becomes a little faster.
-- Macro clock insertion. The macro clock arrives about 19 ps later at FF and 36 ps later at SS than in 1.0, less the buffer copy's gain.
-- Enable setup. The gate's setup time at SS is 60 to 100 ps, against the macro's 50 ps, and the OR with the reset adds about 25 ps. In r14 the Gram store's ce_in has 25.4 ps and 28.2 ps of setup slack, so a gate fed from the ce_in pin's net would miss by about 30 ps. That net is the output of four hold buffers (about 148 ps at SS), which are there for the macro's 50 ps hold time. The gate's hold time is negative, so each gate's enable is taken from the macro enable's logic ahead of the hold buffers. That leaves about 95 ps for the Gram store's gates. The factor and metric stores' ce_in had 169 to 375 ps.
-- Enable hold. Taken ahead of the hold buffers, the enable's shortest path is shorter than the macro's. The gate's hold time is below zero, and the first placement reads that path at FF.
-- Hold at the macro inputs. In r14 the worst hold slack of any SRAM input pin at FF is 38.8 ps, no pin is below 30 ps and two are below 40 ps. The later macro clock takes about 19 ps from each, which leaves about 20 ps without new hold buffers.
-- Read path. The read register beside the macros is clocked from the ungated tree. The macro-to-register setup slack in r14 is 546.5 ps at the least, and the later macro clock takes about 36 ps of it.
+- Macro clock insertion. The macro clock arrives about 19 ps later at FF and 36 ps later at SS than in 1.0, less the buffer copy's gain. Run r15 measured 12 to 16 ps at FF and 21 to 28 ps at SS, with the clock slew at most 37.2 ps.
+- Enable setup. The gate's setup time at SS is 60 to 100 ps, against the macro's 50 ps, and the OR with the reset adds about 25 ps. In r14 the Gram store's ce_in has 25.4 ps and 28.2 ps of setup slack, so a gate fed from the ce_in pin's net would miss by about 30 ps. That net is the output of four hold buffers (about 148 ps at SS), which are there for the macro's 50 ps hold time. The gate's hold time is negative, so each gate's enable is taken from the macro enable's logic ahead of the hold buffers. That leaves about 95 ps for the Gram store's gates. The factor and metric stores' ce_in had 169 to 375 ps. In run r15 the gates' enables have 70.4 ps (factor store), 74.1 ps (Gram store) and 262.9 ps (metric store) at the least.
+- Enable hold. Taken ahead of the hold buffers, the enable's shortest path is shorter than the macro's. The gate's hold time is below zero, and run r15 reads at least 79.1 ps of hold slack at FF.
+- Hold at the macro inputs. In r14 the worst hold slack of any SRAM input pin at FF is 38.8 ps, no pin is below 30 ps and two are below 40 ps. The later macro clock takes about 19 ps from each, which leaves about 20 ps without new hold buffers. Run r15 reads 23.6 ps at the least, and the ECO added no hold buffer.
+- Read path. The read register beside the macros keeps its clock. The macro-to-register setup slack in r14 is 546.5 ps at the least, and the later macro clock takes about 36 ps of it. Run r15 reads 518.6 ps at the least.
 - Reset in mid-traffic. The gates open at the first core_clk edge of the stretched reset. The requesters are in reset by then, so the macros see edges with ce_in low and make no access.
 - Scan shift. scan_en opens every gate, as in 1.0, so the macros see the shift clock and their contents are not kept across a shift, as before.
 
-The testbench gets a checker, bound into each store wrapper, that fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. It counts each macro's accesses.
+The testbench gets a checker, bound into each store wrapper, that fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. It counts each macro's accesses. Because the bind reaches inside the design, sign-off runs it as an extra bench, and ``make check-sram-clocks`` runs it over all ten runs of the bench.
 
 Floorplan
 ---------
@@ -578,5 +578,7 @@ The RTL was frozen at commit 3d9fe7b. Any later change needs a reason from a rep
 - The MI table's contents take out the log2 line's overstatement (design review R18, the model's tests against an exact log2).
 - The factor word's unread clamp flag is dropped (design review R23).
 - The stream input's capture register and control clock stop while the block waits for input (the idle power breakdown of run r11, design review R24).
+
+Release 1.1 changes the frozen RTL only through the patches in eco/, which make applies to a copy. They add the SRAM clock gates to the store wrapper (design review R25) and the checker of the macro clocks to the testbench.
 
 At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.
