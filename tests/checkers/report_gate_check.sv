@@ -1,7 +1,7 @@
-// Checker bound into the report controller: its unit clock gate stays shut through the idle window.
+// Checker bound into every clock-gate cell: the report controller's unit gate stays shut when idle.
 module report_gate_check (
-  input logic clk,          // core_clk
-  input logic unit_clk      // u_unit_gate's gated clock
+  input logic clk,          // the cell's clock
+  input logic unit_clk      // the cell's gated clock
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,12 +11,26 @@ module report_gate_check (
   localparam real IDLE_LENGTH_NS = 20100.0;    // the bench's idle loop
 
   // NAMES
-  // Kept at module level: a block with its own declarations adds a scope to %m in Verilator.
+  // The checker sits in every cell of its kind and watches only the report controller's unit gate.
+  // It is bound to the cell and found by name, because sign-off's mutant runs read a flattened netlist
+  // in which report_control is no module. Kept at module level: a block with its own declarations adds
+  // a scope to %m in Verilator.
+  localparam string WATCHED_GATE = "u_control.u_unit_gate";
   string      test_name = "";
   string      check_path;
   int         path_cut;
   string      gate_name;
   bit         workload = 1'b0;
+  bit         watched = 1'b0;
+
+  function automatic bit contains(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++) begin
+      if (text.substr(index, index + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -29,7 +43,8 @@ module report_gate_check (
         break;
       end
     end
-    gate_name = {check_path.substr(0, path_cut - 1), ".u_unit_gate"};
+    gate_name = check_path.substr(0, path_cut - 1);
+    watched = contains(check_path, WATCHED_GATE);
   end
 
   // IDLE WINDOW
@@ -56,12 +71,12 @@ module report_gate_check (
     end
     last_clk_edge_ps = now;
 
-    if (workload && !idle_seen) begin
+    if (watched && workload && !idle_seen) begin
       if (csi_engine_tb.reports_received > 0 && csi_engine_tb.link_idle()) begin
         idle_seen = 1'b1;
         idle_edges = 0;
       end
-    end else if (workload && !idle_known) begin
+    end else if (watched && workload && !idle_known) begin
       idle_edges++;
       if (idle_edges == IDLE_DELAY_EDGES) begin
         idle_known = 1'b1;
@@ -84,7 +99,7 @@ module report_gate_check (
 
   always @(posedge unit_clk) begin
     realtime now_ns;
-    if (unit_clk === 1'b1) begin
+    if (watched && unit_clk === 1'b1) begin
       now_ns = $realtime;
       if (edge_pending) begin
         judge();
@@ -95,7 +110,7 @@ module report_gate_check (
   end
 
   always @(negedge clk) begin
-    if (edge_pending) begin
+    if (watched && edge_pending) begin
       judge();
     end
   end
@@ -114,15 +129,17 @@ module report_gate_check (
 
   // SUMMARY
   final begin
-    $display("REPORT_GATE %s %s: %0d gated clock edges, %0d in the idle window%s",
-             window_edges == 0 ? "PASS" : "FAIL", gate_name, edges, window_edges,
-             !workload ? "" : idle_known ? $sformatf(" %0d to %0d ns", idle_start_ns, idle_end_ns)
-                                         : " (window not reached)");
+    if (watched) begin
+      $display("REPORT_GATE %s %s: %0d gated clock edges, %0d in the idle window%s",
+               window_edges == 0 ? "PASS" : "FAIL", gate_name, edges, window_edges,
+               !workload ? "" : idle_known ? $sformatf(" %0d to %0d ns", idle_start_ns, idle_end_ns)
+                                           : " (window not reached)");
+    end
   end
 
 endmodule
 
-bind report_control report_gate_check u_report_gate_check (
-  .clk     (clk),
-  .unit_clk(unit_clk)
+bind ICGx2_ASAP7_75t_L report_gate_check u_report_gate_check (
+  .clk     (CLK),
+  .unit_clk(GCLK)
 );
