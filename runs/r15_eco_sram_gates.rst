@@ -228,3 +228,15 @@ The power check's SRAM column, from the macros' typical-only Liberty views, is a
 No macro clock edge falls in the idle window, and the macros' internal power there is 0.000 mW. The 0.773 mW that remains is the six macros' Liberty leakage, which no clock gate reaches, so the ECO's figure of 0.1 mW for the SRAMs at idle is not met (see the pending list). Seen from the modem, one idle copy draws 3.20 mW at SS, against 20.40 mW in r14.
 
 The SRAM clock check ran all ten bench runs on the patched RTL and passed. In the workload each Gram and factor macro saw 512 accesses and the metric macros 12,816 each, and every macro saw 42 edges held open by the reset, none with its enable low and none in the idle window. With the gates' patch left out, which is the 1.0 RTL, all ten runs failed on edges with ce_in low, the first at 42.861 ns.
+
+The ECO's view comparison on bad inputs
+---------------------------------------
+
+``make check-eco-views`` was run once with RELEASE_BUILD pointing at a folder that held a damaged copy of release 1.0's views: the LEF with pin est_data[0] moved 0.96 um north (the copy that runs/views_on_bad_inputs.rst made) and the FF port timing with the setup of cfg_addr[0] raised by 5 ps. It failed on both and exited 2:
+
+::
+
+   FAIL: the ECO's LEF differs from the release's
+   PASS: ss: every port arc of the model lies within 2.0 ps of the block
+   mismatch: cfg_addr[0] setup rise: model 38.81 ps on the instance, block 44.18 ps
+   FAIL: ff: 1 port arcs missing or outside 2.0 ps

@@ -19,3 +19,23 @@ csi_engine,setup_slack_ns,0.021462
 csi_engine,synth_cells,99371
 csi_engine,timed_endpoints,61118
 csi_engine,wire_length_um,763973
+csi_engine_eco,bench_idle_end_ns,64987
+csi_engine_eco,bench_idle_start_ns,44887
+csi_engine_eco,bench_load_end_ns,44793
+csi_engine_eco,bench_load_start_ns,167
+csi_engine_eco,bench_mac_lanes,3
+csi_engine_eco,bench_report_cycles,47373
+csi_engine_eco,cell_area_um2,16898
+csi_engine_eco,core_area_um2,41067.7
+csi_engine_eco,die_area_um2,41187.7
+csi_engine_eco,excepted_endpoints,348
+csi_engine_eco,exceptions,18
+csi_engine_eco,hold_slack_ns,0.012582
+csi_engine_eco,max_delays_ns,4.941
+csi_engine_eco,period_ns,0.941
+csi_engine_eco,power_mw,26.9818
+csi_engine_eco,report_lane_cycles,142119
+csi_engine_eco,setup_slack_ns,0.021461
+csi_engine_eco,synth_cells,99130
+csi_engine_eco,timed_endpoints,61130
+csi_engine_eco,wire_length_um,764366
