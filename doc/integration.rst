@@ -5,10 +5,12 @@ csi_engine is the interference-aware rank and CQI engine of the modem. It takes 
 
 The modem instantiates the block twice, once per component-carrier group. Both copies are the same layout and use the same views. We deliver GDS, a LEF abstract, Liberty timing models at SS and FF, the final netlist, its SPEF and the SDC of each mode.
 
+These notes cover release 1.1. It is release 1.0's layout with a clock gate added in front of each SRAM macro's clock pin, by a functional ECO on the routed 1.0 database, so each macro's clock stops while it has no access. The pins, the ports' timing and the floorplan are those of release 1.0. The LEF is the same byte for byte, and no port arc of the timing models moves by more than 0.03 ps. What changes for the modem is the power of each copy, the SRAM clock pins' arrival and the models' clock-tree arcs.
+
 Views
 -----
 
-Every view is written from the threshold swap (stage 8_vt), the last stage of the flow, and lies in build/csi_engine/. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
+Every view of release 1.1 is written from the ECO's database (stage 9_eco) and lies in build/csi_engine_eco/. Release 1.0's views are still built from the threshold swap (stage 8_vt) in build/csi_engine/, under the same names with 8_vt in place of 9_eco. Sign-off reads the routed DEF (9_eco.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -20,42 +22,42 @@ Every view is written from the threshold swap (stage 8_vt), the last stage of th
      - corner and parasitics
      - checked by
    * - layout
-     - ``make gds``
-     - 8_vt.gds
+     - ``make eco-gds``
+     - 9_eco.gds
      - Drawn layout, no corner. The six SRAM cells are empty, since the kit ships them as LEF and Liberty only.
      - sign-off drc and lvs
    * - abstract
-     - ``make lef``
+     - ``make eco-views``
      - csi_engine.lef
      - No corner. The keep-out square is left open on the device layers and on M1 to M4, and M5 to M9 are obstructed over the whole block, the square included (see Keep-out).
-     - ``make check-abstract``, against 8_vt.def
+     - ``make check-abstract``, against 9_eco.def
    * - timing model, SS
-     - ``make lib``
+     - ``make eco-views``
      - csi_engine_ss.lib
-     - SS, 0.63 V, 100 C, timed with 8_vt.spef and the SRAMs' typical view.
+     - SS, 0.63 V, 100 C, timed with 9_eco.spef and the SRAMs' typical view.
      - ``make check-model-ss``
    * - timing model, FF
-     - ``make lib``
+     - ``make eco-views``
      - csi_engine_ff.lib
-     - FF, 0.77 V, 0 C, timed with 8_vt.spef and the SRAMs' typical view.
+     - FF, 0.77 V, 0 C, timed with 9_eco.spef and the SRAMs' typical view.
      - ``make check-model-ff``
    * - netlist
-     - ``make netlist``
-     - 8_vt.v
+     - ``make eco-views``
+     - 9_eco.v
      - No corner. Fill cells are left out and tap cells kept.
      - read by the model comparisons
    * - parasitics
-     - ``make spef``
-     - 8_vt.spef
+     - ``make eco-views``
+     - 9_eco.spef
      - One extraction with the kit's single set of RC rules, which serves both corners.
      - read by the model comparisons
    * - constraints, functional mode
-     - ``make sdc``
+     - ``make eco-views``
      - csi_engine_func.sdc
      - No corner. constraints/func.sdc as read on the routed block, with each port delay tied to the register clock pin nearest the mean clock arrival.
      - No check. Sign-off and the model comparisons read constraints/func.sdc, from which it is written.
    * - constraints, scan shift
-     - ``make sdc``
+     - ``make eco-views``
      - csi_engine_shift.sdc
      - No corner. constraints/shift.sdc as read on the routed block, in the same way.
      - No check. Sign-off reads constraints/shift.sdc, from which it is written.
@@ -68,14 +70,47 @@ The models hold the 5% on-chip variation of the constraints inside their setup a
 
 The model comparison times the routed netlist with its parasitics and the functional constraints at one corner. From the worst paths it takes each port's setup and hold time and its early and late clock-to-output, counted from the first cell that the port drives, since the driving cell belongs to the level above. It reads the model's tables at the slews and load that the port sees, scales the clock-to-output tables by the cell derate of the constraints, and fails on a port or arc that either side lacks or on a difference beyond the tolerance given in the comparison script. Clocks and resets have no such arcs and are left out.
 
+``make check-eco-views`` holds release 1.1's LEF to release 1.0's, which it must equal byte for byte, and reads each 1.1 timing model against the port timing of the 1.0 block with the same 2 ps tolerance. It reads no clock-tree or pulse-width arc. Those arcs of core_clk move, since the gated SRAM clock pins are now the block's latest clock sinks (design review R26). At 20 ps input transition:
+
+.. list-table:: core_clk's clock arcs in the timing models, ps
+   :header-rows: 1
+
+   * - arc
+     - SS, 1.0
+     - SS, 1.1
+     - FF, 1.0
+     - FF, 1.1
+   * - min_clock_tree_path, rise
+     - 217.8
+     - 217.8
+     - 133.4
+     - 133.4
+   * - max_clock_tree_path, rise
+     - 300.0
+     - 327.1
+     - 190.1
+     - 205.5
+   * - max_clock_tree_path, fall
+     - 319.3
+     - 344.5
+     - 200.4
+     - 215.5
+   * - min_pulse_width, rise
+     - unchanged
+     - unchanged
+     - 70.3
+     - 74.0
+
+The models' area grows from 23,773.2 to 23,777.8 um2 with the 11 cells of the ECO. Every other figure of the models moves by 0.04 ps at the most.
+
 The abstract comparison (scripts/abstract_check.py) holds the die size, every pin's name, direction, use, layer, edge and shapes, and the supply pins on M9 alone to the routed DEF. On each of M1 to M4 it takes the square from the DEF's routing blockage at the south-east corner and fails if the LEF obstructs any of it or leaves any of the rest of the die open. It does not compare the device layers or M5 to M9. On the views of release run r14 it passes.
 
 Figures of this database
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We measured the figures in these notes on the routed database of release run r14 in build/csi_engine/, which was built from the RTL of commit ba25878. That RTL carries the stream input change of design review R24, in which est_ready waits for est_valid and est_valid ends at registers of its own. Each figure taken from that database is marked with the run's name.
+We measured most figures in these notes on the routed database of release run r14 in build/csi_engine/, which was built from the RTL of commit ba25878. That RTL carries the stream input change of design review R24, in which est_ready waits for est_valid and est_valid ends at registers of its own. Each figure taken from that database is marked with the run's name. The release run of 1.1, r16, rebuilt that database byte for byte before its ECO, and the ECO leaves every cell, port and pin as it was, and every wire but the 28 nets of its 11 new cells, so the figures marked r14 hold for release 1.1 as well.
 
-The static drop and the power table in Power come from the sign-off report and the power check of the same run.
+The figures that the ECO changes are marked r16: the SRAM clock pins' arrival, the models' clock arcs, the static drop and the power table, which come from the ECO's database, its sign-off report and its power check.
 
 Pin map
 -------
@@ -228,7 +263,7 @@ The port registers of a group are the registers at the far end of the timed path
 
 The est_ready register takes the clock 22.2 ps after the mean at SS and 9.2 ps at FF (release run r14), within sign-off's port-register limit of 47 ps and less than 1 ps ahead of the latest register of the core_clk tree. est_valid ends at two registers of the stream input, u_front.u_stream.capture_valid behind the capture register's clock gate and u_front.u_stream.valid_seen on the ungated clock. It reaches no clock gate, because est_ready now waits for est_valid and the capture gate is enabled by est_ready alone (design review R24). No other est\_, rpt\_ or cfg\_ input ends at a clock gate either.
 
-The six SRAM clock pins are not registers and are not in the tables. They take the clock 279 to 303 ps after the pin at SS and 169 to 189 ps at FF (release run r14).
+The six SRAM clock pins are not registers and are not in the tables. In release 1.1 each takes its clock through a clock gate (ICGx8DC) after the leaf buffer copy that clocked it in 1.0, and the gate passes an edge only in a cycle in which the macro has an access, or while the core reset or scan_en holds it open. The pins' late arrival, with the constraints' derate, is 320 to 353 ps after the pin at SS and 193 to 219 ps at FF, 21 to 28 ps and 12 to 16 ps later than in release 1.0, with a slew of at most 37.2 ps (``make eco-place-report`` in run r15, on the ECO database that release run r16 rebuilt byte for byte). The gates' enables have at least 70.4 ps of setup slack at SS and 79.1 ps of hold slack at FF.
 
 .. list-table:: Clock and reset pin capacitance in the timing models, fF (release run r14)
    :header-rows: 1
@@ -303,7 +338,7 @@ What the top must balance:
 - A launching register of the modem clocked later than that loses the difference from its input budget, and a capturing register clocked earlier loses it from its output budget. The opposite errors go against hold, where the block keeps only the FF slack of the table above.
 - core_clk's insertion at FF is 0.62 of that at SS. A top-level branch that scales differently leaves a different error at each corner, so the balance must hold at both.
 - The two copies have the same insertion, so the two branches of each clock are balanced alike.
-- The models' clock-tree arcs are no target for this. At 20 ps input transition the SS model of release run r14 gives 218 ps for min_clock_tree_path and 300 ps for max_clock_tree_path on core_clk (133 ps and 190 ps at FF). The max lies 2 ps beyond the latest register's late arrival (298 ps at SS), at the low end of the late arrivals of the SRAM clock pins (299 to 325 ps). A tool that balanced the pin to that arc would clock the modem's registers about 45 ps after the block's port registers.
+- The models' clock-tree arcs are no target for this. At 20 ps input transition the SS model of release 1.1 gives 218 ps for min_clock_tree_path and 327 ps for max_clock_tree_path on core_clk (133 ps and 206 ps at FF). The max follows the SRAM clock pins, whose gates make them the block's latest clock sinks (320 to 353 ps of late arrival at SS), and lies about 29 ps beyond the latest register's late arrival (298 ps). A tool that balanced the pin to that arc would clock the modem's registers about 73 ps after the block's port registers, against about 45 ps with release 1.0's models (design review R26).
 
 Resets
 ------
@@ -359,7 +394,7 @@ Power
 
 The supply pins are the block's M9 straps, 9 of VDD and 9 of VSS, each 1.6 um wide and running the whole height of the block. Each net's straps repeat every 25 um, VSS at x = 6.25 + 25k um and VDD at x = 18.75 + 25k um (k = 0 to 8), so VDD and VSS alternate 12.5 um apart. Each strap is one pin over its whole length, so the modem's grid can connect along it and not only at the edge. Both copies have their straps at the same offsets from their origin.
 
-.. list-table:: Power grid, from flow/pdn.tcl and 8_vt.def
+.. list-table:: Power grid, from flow/pdn.tcl and 9_eco.def
    :header-rows: 1
 
    * - layer
@@ -395,12 +430,12 @@ The supply pins are the block's M9 straps, 9 of VDD and 9 of VSS, each 1.6 um wi
      - 1.6 um
      - 25 um
 
-The block's static drop is 2.14% of the supply (13.5 mV) in release run r14 at SS, with the supply taken ideal at the 9 M9 pin shapes of each net, against the 3% that the block and the modem's grid share. The modem's grid then has the remaining 0.86% (5.4 mV at 0.63 V) up to the block's M9 pins, with both copies drawing current. The drop rests on the requirements' estimated SRAM power (see Estimates).
+The block's static drop is 1.04% of the supply (6.6 mV) in release run r16 at SS, with the supply taken ideal at the 9 M9 pin shapes of each net, against the 3% that the block and the modem's grid share. The modem's grid then has the remaining 1.96% (12.4 mV at 0.63 V) up to the block's M9 pins, with both copies drawing current. Release 1.0 dropped 2.14% (13.5 mV, run r14), since its SRAMs drew their clock power in every cycle. The drop rests on the requirements' estimated SRAM power (see Estimates).
 
 Power for the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The power check of release run r14 (commit ba25878) reads the routed netlist and its SPEF with the activity of the testbench's workload, simulated on that netlist without delays. The load window covers one report over 256 groups (167 to 44,793 ns), and the idle window the 20.1 us after it (44,887 to 64,987 ns). One report per 125 us slot weights the two windows by the report time of 44.58 us (47,373 cycles). Standard-cell power of one copy, in mW:
+The power check of release run r16 (commit 10dd3fc) reads the ECO's routed netlist and its SPEF with the activity of the testbench's workload, simulated on that netlist without delays. The load window covers one report over 256 groups (167 to 44,793 ns), and the idle window the 20.1 us after it (44,887 to 64,987 ns). One report per 125 us slot weights the two windows by the report time of 44.58 us (47,373 cycles). Power of one copy, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -413,51 +448,51 @@ The power check of release run r14 (commit ba25878) reads the routed netlist and
      - against full load
      - SRAMs, estimate
    * - SS, full load
-     - 9.110
-     - 6.435
+     - 9.118
+     - 6.395
      - 1.118
-     - 16.662
+     - 16.631
      -
-     - 17.94
+     - 2.458
    * - SS, one report per slot
-     - 3.625
-     - 2.523
-     - 1.386
-     - 7.533
-     - 45.2% (limit 50%)
-     - 17.93
+     - 3.631
+     - 2.478
+     - 1.387
+     - 7.495
+     - 45.1% (limit 50%)
+     - 1.374
    * - SS, idle
-     - 0.584
-     - 0.354
-     - 1.535
-     - 2.473
-     - 14.8% (limit 15%)
-     - 17.93
+     - 0.589
+     - 0.306
+     - 1.536
+     - 2.431
+     - 14.6% (limit 15%)
+     - 0.773
    * - TT, full load
-     - 10.705
-     - 8.341
+     - 10.714
+     - 8.292
      - 0.144
-     - 19.189
+     - 19.149
      -
-     - 17.94
+     - 2.458
    * - TT, one report per slot
-     - 4.259
-     - 3.267
+     - 4.265
+     - 3.213
      - 0.179
-     - 7.705
-     - 40.2%
-     - 17.93
+     - 7.657
+     - 40.0%
+     - 1.374
    * - TT, idle
-     - 0.686
-     - 0.454
+     - 0.691
+     - 0.397
      - 0.198
-     - 1.339
-     - 7.0%
-     - 17.93
+     - 1.286
+     - 6.7%
+     - 0.773
 
-The SRAM column is the power of the six macros from their typical-only Liberty views, the same at both corners, and is an estimate. Their clock pins take the ungated clock, so it hardly changes between load and idle (design review R25). Seen from the modem, one idle copy therefore draws about 20.4 mW at SS, of which 17.9 mW is that estimate. Sign-off adds the requirements' SRAM estimates of 2.5 mW for each 256x128 and 1.5 mW for each 256x64 on top of the Liberty figure for its IR analysis.
+The SRAM column is the power of the six macros from their typical-only Liberty views, the same at both corners, and is an estimate. In release 1.1 the macros' clocks are gated, so the view charges only the edges of an access, and at idle only the macros' leakage of 0.773 mW remains. Seen from the modem, one idle copy therefore draws 3.20 mW at SS, where release 1.0 drew 20.40 mW, and 17.93 mW of that was the SRAM estimate (run r14). Sign-off adds the requirements' SRAM estimates of 2.5 mW for each 256x128 and 1.5 mW for each 256x64 on top of the Liberty figure for its IR analysis.
 
-.. list-table:: Threshold and gating shares, release run r14
+.. list-table:: Threshold and gating shares, release run r14 (release 1.1 adds 11 LVT cells)
    :header-rows: 1
 
    * - figure
@@ -486,7 +521,7 @@ The shares by count are the project's Vt check on the routed netlist. The shares
 Keep-out
 --------
 
-The south-east square of 46.32 um on a side, from (176.052, 0) to (222.372, 46.32), is left for the modem's process monitor and thermal sensor. It is a quarter of the east edge rounded up to the SRAM pins' 0.048 um grid. The DEF has a placement blockage and routing blockages on M1 to M4 over it and no rows in it. In release run r14 no block cell stands in the square, and no block wire or via lies in it on M1 to M4.
+The south-east square of 46.32 um on a side, from (176.052, 0) to (222.372, 46.32), is left for the modem's process monitor and thermal sensor. It is a quarter of the east edge rounded up to the SRAM pins' 0.048 um grid. The DEF has a placement blockage and routing blockages on M1 to M4 over it and no rows in it. In release run r14 no block cell stands in the square, and no block wire or via lies in it on M1 to M4. The 11 cells that the ECO of release 1.1 adds stand 36.6 um or more north of the square, and none of its 28 rerouted nets has a wire on M1 to M4 inside the square, read from 9_eco.def.
 
 What crosses the square, read from 8_vt.def:
 
@@ -500,7 +535,7 @@ Scan
 
 Full scan uses the ASAP7 SDFH flops, which have only QN, so every stage inverts. There are 16 chains, chain k from scan_in[k] to scan_out[k]. Chains 0 to 14 shift on core_clk and chain 15 on cfg_clk, so no chain mixes clocks. Each clock's flops are cut into bands of equal count from west to east, one chain a band, stitched from south to north. scan_en drives the scan multiplexers and the clock gates' test enables through a buffer tree. Each scan_out is gated by scan_en and then buffered, so it stays low outside shift.
 
-We traced the chains in 8_vt.v with tests/scan_chains.py, from each scan_out back through the gate, buffers, inverters and flops to its scan_in. Every chain starts at its own scan_in, and each of the 14,736 flops is on exactly one chain. The 14,635 core_clk flops make ten chains of 976 and five of 975.
+We traced the chains in 8_vt.v with tests/scan_chains.py, from each scan_out back through the gate, buffers, inverters and flops to its scan_in. Every chain starts at its own scan_in, and each of the 14,736 flops is on exactly one chain. The 14,635 core_clk flops make ten chains of 976 and five of 975. The ECO of release 1.1 adds no flop, and each of its six gates takes scan_en on its test enable from the nearest leaf of the scan enable tree, so the chains are those of 1.0. The scan shift simulation flushed every chain of the ECO's netlist as well (run r15).
 
 .. list-table:: Chains (release run r14)
    :header-rows: 1
@@ -531,7 +566,7 @@ The kit's SRAM macros (fakeram_256x128 and fakeram_256x64) have a typical-only L
 
 - The timing of paths into and out of the SRAMs, such as the 218 ps read into the store wrapper's register. These paths stay inside the block, since every port is registered at the edge, so no port arc or budget above passes an SRAM.
 - The SRAM clock pins' arrival and the models' max_clock_tree_path arc (see Clocks).
-- The SRAMs' power, which their view charges on every clock edge whether or not the macro is accessed, and which their clock pins take ungated (design review R25).
+- The SRAMs' power, which their view charges on every clock edge whether or not the macro is accessed. Release 1.1 gates their clocks (design review R25), so the view now charges only the edges of accesses, and their leakage.
 - The static drop, computed with the requirements' estimates of 2.5 mW per 256x128 and 1.5 mW per 256x64 macro.
 
 Estimator link

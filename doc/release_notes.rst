@@ -1,10 +1,80 @@
-csi_engine 1.0 release notes
-============================
+csi_engine release notes
+========================
 
-Release 1.0 is the hard block of the interference-aware rank and CQI engine, with three MAC lanes, as the csi_engine specification describes it. It is the layout of commit ba25878, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r14, which read SIGNOFF PASS with every project check passing. Its figures stand in the README's table and in the run record of r14.
+Release 1.1
+-----------
+
+Release 1.1 stops the clock of each of the six SRAM macros in every cycle in which that macro has no access. It is the layout of release 1.0 with a functional ECO on its routed database, built and judged by one ``make signoff`` run from a clean checkout of commit 10dd3fc, run r16. That run rebuilt the release 1.0 database byte for byte, applied the ECO, ran the sign-off command on both configurations and the project's checks on both databases. Its figures stand in the README's table and in the run record of r16.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: each store wrapper gets one clock gate for each of its two macros, through the project's clock-gate wrapper, opened by the macro's own enable and forced open by the core reset and by scan_en (specification, "SRAM clock gates"). The frozen RTL stays as it is, and the change is a patch in eco/ that make applies to a copy.
+- Layout: the ECO adds 11 cells to the routed 1.0 database, the six gates between the leaf buffer copies and the macros' clock pins and five cells of their enables, places them with every cell of the release held, routes their 28 nets and puts the release's fill back. No cell of 1.0 moves, is resized or is removed.
+- Verification: a checker in the testbench, added by the same patches, fails a run on a macro clock edge in a cycle without an access unless the reset or scan_en holds the gate open, and on any macro clock edge in the workload's idle window. The report controller's unit gate gets a checker too, which catches mutant 107 of run r05.
+- Views: the LEF is the same byte for byte, and no port arc of the Liberty models moves by more than 0.03 ps. core_clk's max_clock_tree_path arc moves by 27 ps at SS and 15 ps at FF (integration notes, "Views").
+- Build: ``make signoff`` builds both releases and signs off both, and the layout runs on 8 threads by default, the count that built both databases.
+
+For integration, one idle copy now draws 3.20 mW at SS as the modem sees it, standard cells and the SRAMs' estimated power together, where release 1.0 drew 20.40 mW. The pins, the port budgets, the floorplan and the keep-out are those of 1.0.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 from its release run r14, release 1.1 from run r16. SRAM figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (r14)
+     - 1.1 (r16)
+   * - setup slack at SS, functional mode
+     - +21.5 ps
+     - +21.5 ps
+   * - hold slack at FF
+     - +12.6 ps
+     - +12.6 ps
+   * - sign-off power over the workload window, at SS
+     - 43.0 mW
+     - 26.98 mW (goal at most 37.5 mW)
+   * - SRAMs' Liberty power, load window
+     - 17.94 mW
+     - 2.458 mW
+   * - SRAMs' Liberty power, idle window
+     - 17.93 mW
+     - 0.773 mW (all leakage)
+   * - standard cells at idle, SS
+     - 2.473 mW (14.8% of full load)
+     - 2.431 mW (14.6%)
+   * - one report per slot, SS
+     - 45.2% of full load
+     - 45.1%
+   * - one idle copy as the modem sees it, SS
+     - 20.40 mW
+     - 3.20 mW
+   * - static drop at SS
+     - 2.14%
+     - 1.04%
+   * - cells placed, with taps and without fill
+     - 118,444
+     - 118,455 (11 added)
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- The ECO's figure of 0.1 mW for the SRAMs at idle is not met. 0.773 mW remain, all of it the macros' Liberty leakage, which no clock gate reaches (signoff/pending).
+- Run r16's mutants checks still listed survivor 107, because the report gate checker was bound into report_control, which the check's flattened netlist lacks. The checker now binds into the clock-gate cell (commit f0a8c24), and ``signoff run --only mutants`` on it caught 107, with 20 of 20 control mutants caught (run record of r16).
+- The SRAM clock checker binds into the store wrapper, so sign-off's mutant runs do not see it either. Its own check, ``make check-sram-clocks``, and the fault sram_gates_removed show it failing on ungated macros.
+- The idle ratio at SS, 14.6%, has 0.4 points of margin to its limit.
+- The limits of 1.0 below stand.
+
+Release 1.0
+-----------
+
+Release 1.0 is the hard block of the interference-aware rank and CQI engine, with three MAC lanes, as the csi_engine specification describes it. It is the layout of commit ba25878, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r14, which read SIGNOFF PASS with every project check passing. Its figures stand below and in the run record of r14.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of the engine (rtl/), frozen at commit 3d9fe7b with three later changes: the MI table's correction of the log2 line (design review R18), the factor word's unread clamp flag removed (R23), and est_ready waiting for est_valid while no input is in progress, which stops the estimator pins' capture register at idle (R24).
 - The bit-exact reference model, its table and case generators, the unit benches, the top-level testbench, the scan shift simulation and the four-state reset check.
@@ -13,15 +83,100 @@ Contents
 - The specification, the interface specification, the integration notes and the design review record.
 
 Changes since the last recorded sign-off run
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The outline is frozen at 222.372 x 185.220 um, and the floorplan stage takes it as given.
 - Idle power at SS falls from 16.4% (run r09) to 14.8% of full load (run r14), by est_ready waiting for est_valid at idle (R24).
 - The interface changes at the estimator link: while no input is in progress, est_ready stays low until est_valid has been seen, and a sender must raise est_valid without waiting for est_ready (interface specification, "Estimator stream").
 - The LEF leaves the keep-out open on the device layers and M1 to M4 for the modem's monitor and sensor.
 
+Figures of 1.0
+~~~~~~~~~~~~~~
+
+Every figure comes from run r14, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ba25878, which read SIGNOFF PASS with every project check passing. Run r16 rebuilt the same database byte for byte and read SIGNOFF PASS on it again, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (specification)
+     - limit
+     - r14
+     - checked by
+   * - setup at SS, 0.63 V, 100 C, 5% OCV
+     - 941 ps, 28 ps uncertainty (cfg_clk 4.0 ns, 120 ps)
+     - +21.5 ps functional, +735.7 ps scan shift
+     - sign-off slack
+   * - hold at FF and SS
+     - 8 ps uncertainty
+     - +12.6 ps at FF, +31.7 ps at SS
+     - sign-off slack
+   * - port budgets
+     - est\_ 425 ps, rpt\_ 520 ps, cfg\_ 1.6 ns, shift 3 ns
+     - met in both modes
+     - sign-off slack, constrained
+   * - skew at port registers
+     - 47 ps on core_clk
+     - est\_ 27.4 ps, rpt\_ 5.1 ps, scan 18.6 ps; sign-off 22.9 ps
+     - check-port-skew, sign-off clocks
+   * - report time, 256 groups, 32 hypotheses
+     - 160,000 / MAC_LANES cycles (53,333 at 3)
+     - 47,373 cycles, 142,119 lane cycles
+     - sign-off bench, goals
+   * - size
+     - 200,000 cells (locked)
+     - 99,371 cells, 14,736 registers
+     - sign-off size
+   * - outline
+     - 1.2:1 at 54% starting utilization, frozen at 41,188 um2
+     - 222.372 x 185.220 um, 54.03%
+     - check-utilization, floorplan check
+   * - keep-out
+     - south-east square, a quarter of the east edge, no cells, no M1 to M4
+     - 46.32 um, no cell, blocked on M1 to M4, open in the LEF
+     - floorplan check, check-abstract
+   * - pins and layers
+     - est\_ west, rpt\_ and cfg\_ north; signals M1 to M7, power M8 and M9
+     - as required, signals on M2 to M7
+     - floorplan check, sign-off routing
+   * - static IR drop
+     - 3% per rail
+     - 2.14% (13.5 mV) at SS
+     - sign-off ir
+   * - SLVT share
+     - 35% of cells
+     - 6.55%
+     - check-vt
+   * - gated flops
+     - 92%
+     - 99.08% (14,601 of 14,736)
+     - check-gating
+   * - idle power, standard cells
+     - 15% of full load
+     - 14.8% at SS (2.473 of 16.662 mW), 7.0% at TT
+     - check-power
+   * - one report per 125 us slot
+     - 50% of full load
+     - 45.2% at SS, 40.2% at TT
+     - check-power
+   * - factor recurrence
+     - 7 cycles
+     - 7 cycles
+     - check-recurrence
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - no marker in a judged rule (the deck ran on 88 of 437 windows); LVS passes, with the GDS's metal traced to the cells' pins, since the kit has no device-level deck
+     - sign-off drc, lvs
+   * - scan
+     - full scan, shift at 100 MHz
+     - 16 chains, 14,736 flops, every chain flushed
+     - scan-check, sign-off slack
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - r14
+
 Limits
-------
+~~~~~~
 
 These limits of 1.0 are stated in the specification and the design review record:
 
@@ -29,9 +184,9 @@ These limits of 1.0 are stated in the specification and the design review record
 - Size: the block has about 99,000 cells at three lanes, about twice the planned 52,000 (R19).
 - Estimates: the timing of paths through the SRAMs, their power and the IR analysis rest on the SRAMs' typical-only views and on the estimated SRAM power of the requirements.
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
-- The six SRAM clock pins take the ungated clock, so the SRAMs' power estimate stays at about 17.9 mW at idle (R25). A clock gate per store is the next step.
+- The six SRAM clock pins take the ungated clock, so the SRAMs' power estimate stays at about 17.9 mW at idle (R25). Release 1.1 gates them.
 - The idle ratio at SS has 0.2 points of margin to its limit. A new netlist moved it by about a point through the threshold swap and the clock tree.
 - The block is twice its planned size (R19), within the locked limit.

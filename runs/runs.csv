@@ -13,3 +13,5 @@ r11,0e73e2e,3,GDS and views; sign-off stopped at 2526 s (disk full),17.4,0,13.7 
 r12,fe9f2f8 + stream change (RTL of b0260f3),3,GDS; power check,15.8,0,14.0 (FF),1 track at global route (none short),0,not run,99559,24281,222.4 x 185.2,r11_r13_idle_power.rst
 r13,87b4a3d + est_ready wake-up (d1a32bc without its reset fix),3,GDS; power check,10.5,0,7.6 (FF),2 tracks at global route (none short),0,not run,99025,24070,222.4 x 185.2,r11_r13_idle_power.rst
 r14,ba25878,3,release: GDS and views; SIGNOFF PASS; project checks,21.5 (sign-off),0,12.6 (sign-off FF),1 track at global route (none short),0,0,99371,24060,222.4 x 185.2,r14_release.rst
+r15,db959c8,3,ECO of 1.1: GDS and views; sign-off stopped at 4411 s with frozen failing (exceptions fixed),16.6 (flow),0,13.5 (flow FF),none (28 nets routed again),0,not run,99382 (99371 and 11 added),24065,222.4 x 185.2,r15_eco_sram_gates.rst
+r16,10dd3fc,3,release 1.1: both releases to GDS and views; SIGNOFF PASS on both; project checks on both,21.5 (sign-off),0,12.6 (sign-off FF),none (28 nets routed again),0,0,99382 (99371 and 11 added),24065,222.4 x 185.2,r16_release_1_1.rst
