@@ -5,7 +5,7 @@ csi_engine is the interference-aware rank and CQI engine of the modem. It takes 
 
 The modem instantiates the block twice, once per component-carrier group. Both copies are the same layout and use the same views. We deliver GDS, a LEF abstract, Liberty timing models at SS and FF, the final netlist, its SPEF and the SDC of each mode.
 
-These notes cover release 1.1. It is release 1.0's layout with a clock gate added in front of each SRAM macro's clock pin, by a functional ECO on the routed 1.0 database, so each macro's clock stops while it has no access. The pins, the ports' timing and the floorplan are those of release 1.0. The LEF is the same byte for byte, and no port arc of the timing models moves by more than 0.03 ps. What changes for the modem is the power of each copy, the SRAM clock pins' arrival and the models' clock-tree arcs.
+These notes cover release 1.1. It is release 1.0's layout with a clock gate added in front of each SRAM macro's clock pin, by a functional ECO on the routed 1.0 database, so each macro's clock stops while it has no access. The pins, the ports' timing and the floorplan are those of release 1.0. The LEF is the same byte for byte, and no port arc of the timing models moves by more than 0.04 ps. What changes for the modem is the power of each copy, the SRAM clock pins' arrival and the models' clock-tree arcs.
 
 Views
 -----

@@ -12,7 +12,7 @@ What changed
 - RTL: each store wrapper gets one clock gate for each of its two macros, through the project's clock-gate wrapper, opened by the macro's own enable and forced open by the core reset and by scan_en (specification, "SRAM clock gates"). The frozen RTL stays as it is, and the change is a patch in eco/ that make applies to a copy.
 - Layout: the ECO adds 11 cells to the routed 1.0 database, the six gates between the leaf buffer copies and the macros' clock pins and five cells of their enables, places them with every cell of the release held, routes their 28 nets and puts the release's fill back. No cell of 1.0 moves, is resized or is removed.
 - Verification: a checker in the testbench, added by the same patches, fails a run on a macro clock edge in a cycle without an access unless the reset or scan_en holds the gate open, and on any macro clock edge in the workload's idle window. The report controller's unit gate gets a checker too, which catches mutant 107 of run r05.
-- Views: the LEF is the same byte for byte, and no port arc of the Liberty models moves by more than 0.03 ps. core_clk's max_clock_tree_path arc moves by 27 ps at SS and 15 ps at FF (integration notes, "Views").
+- Views: the LEF is the same byte for byte, and no port arc of the Liberty models moves by more than 0.04 ps. core_clk's max_clock_tree_path arc moves by 27 ps at SS and 15 ps at FF (integration notes, "Views").
 - Build: ``make signoff`` builds both releases and signs off both, and the layout runs on 8 threads by default, the count that built both databases.
 
 For integration, one idle copy now draws 3.20 mW at SS as the modem sees it, standard cells and the SRAMs' estimated power together, where release 1.0 drew 20.40 mW. The pins, the port budgets, the floorplan and the keep-out are those of 1.0.

@@ -1,7 +1,7 @@
 r16: the release run of 1.1
 ===========================
 
-r16 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 10dd3fc, on 8 threads, the Makefile's default. It built the release 1.0 layout from synthesis to GDS and its views, applied the ECO of release 1.1 and wrote its GDS and views, ran the sign-off command on both configurations side by side with three jobs each and --record, and then the project's checks on both databases. Later commits change the documents, the run records, the pending list, the excerpts and the report gate checker (see the last section).
+r16 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 10dd3fc, on 8 threads, the Makefile's default. It built the release 1.0 layout from synthesis to GDS and its views, applied the ECO of release 1.1 and wrote its GDS and views, ran the sign-off command on both configurations side by side with three jobs each and --record, and then the project's checks on both databases, and ended with exit 0 after 4 hours 25 minutes. Later commits change the documents, the run records, the pending list, the excerpts and the report gate checker (see the last section).
 
 Layout
 ------
@@ -81,7 +81,33 @@ After the two sign-off runs ``make signoff`` ran the project's checks on release
    0 view comparisons failed
    PASS: report gate check, the report controller's unit gate is shut through the idle window
 
-The checks on release 1.1 (``make eco-checks``) were still running when this record was first written, about three hours into the run. Scan shift (SCAN CHAINS PASS, SCAN CHECK PASS) and the four-state reset check on the patched RTL, the patched synthesis and the ECO netlist (RESET CHECK PASS) had passed. The same checks passed in run r15 on the database that r16 rebuilt byte for byte.
+Then ``make eco-checks`` ran every check on release 1.1, with the patched RTL, the ECO's netlist, parasitics and views, and release 1.0's floorplan:
+
+::
+
+   SCAN CHAINS PASS
+   SCAN CHECK PASS
+   RESET CHECK PASS      patched RTL, patched synthesis and the ECO netlist
+   equivalence: exit 0 after 93 s
+   PASS slvt_share 6.55% (limit 35%)
+   PASS gating_share 99.08% (14601 of 14736 flops behind a clock gate, limit 92%)
+   PASS factor_recurrence 7 cycles over 3 runs (limit 7)
+   PASS starting_utilization 54.03% inside the frozen outline
+   PASS port_skew est on core_clk: 141 registers, spread 22.2 ps (limit 47.0 ps)
+   PASS idle_power_ratio 14.6% of full load at SS (limit 15%), 6.7% at TT
+   PASS partial_power_ratio 45.1% of full load at SS (limit 50%), 40.0% at TT
+   PASS: build/csi_engine_eco/csi_engine.lef matches build/csi_engine_eco/9_eco.def
+   PASS: ss: every port arc of the model lies within 2.0 ps of the block
+   PASS: ff: every port arc of the model lies within 2.0 ps of the block
+   PASS: report gate check, the report controller's unit gate is shut through the idle window
+   0 bench runs failed the SRAM clock check
+   PASS: the ECO's LEF equals the release's
+   PASS: ss: every port arc of the model lies within 2.0 ps of the block
+   PASS: ff: every port arc of the model lies within 2.0 ps of the block
+   0 ECO checks failed
+
+The ECO's figures equal those of run r15 on the same database. Equivalence took the patched RTL as its reference and the release's synthesis for its hints.
+
 
 Memory
 ------

@@ -8,7 +8,7 @@ Release 1.1 is the current release. It is release 1.0's layout with a clock gate
 
 ## Targets and results
 
-Every figure below comes from run r16, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 10dd3fc (runs/r16_release_1_1.rst, excerpt in signoff/excerpts/r16_release_run.txt). That run rebuilt the release 1.0 database byte for byte, applied the ECO, and read SIGNOFF PASS on both sign-off configurations (signoff/csi_engine.toml for 1.0 and signoff/csi_engine_eco.toml for 1.1). Every project check that `make signoff` runs passed on release 1.0. The checks on release 1.1 were still running at this commit, and had passed in run r15 on the database that r16 rebuilt byte for byte. The figures of release 1.0, from run r14, are in doc/release_notes.rst.
+Every figure below comes from run r16, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 10dd3fc (runs/r16_release_1_1.rst, excerpt in signoff/excerpts/r16_release_run.txt). That run rebuilt the release 1.0 database byte for byte, applied the ECO, and read SIGNOFF PASS on both sign-off configurations (signoff/csi_engine.toml for 1.0 and signoff/csi_engine_eco.toml for 1.1). Every project check that `make signoff` runs passed on both databases. The figures of release 1.0, from run r14, are in doc/release_notes.rst.
 
 | target (specification) | limit | release 1.1, r16 | checked by |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Sign-off's power figure, 26.98 mW over the whole workload window at SS, is 12.05
 
 ## Status
 
-Signed off: run r16 read SIGNOFF PASS on commit 10dd3fc for release 1.0 and for release 1.1. In the same run scan shift, the four-state reset check on the RTL and the netlists, equivalence, the target checks, the view comparisons and the report gate check passed on release 1.0. On release 1.1 the same checks, the ECO's view comparison against 1.0 and the SRAM clock check passed in run r15, on the same database. Sign-off's lock check had nothing to compare in r16, whose clone stood apart from the locked files, and passed on the same commit in a clone beside them.
+Signed off: run r16 read SIGNOFF PASS on commit 10dd3fc for release 1.0 and for release 1.1. In the same run scan shift, the four-state reset check on the RTL and the netlists, equivalence of each database's netlist with its RTL, the target checks, the view comparisons and the report gate check passed on both databases, and the ECO's view comparison against 1.0 and the SRAM clock check on release 1.1. Sign-off's lock check had nothing to compare in r16, whose clone stood apart from the locked files, and passed on the same commit in a clone beside them.
 
 Later commits change the documents, the run records, the pending list, the excerpts and the report gate checker, which now binds into the clock-gate cell so that sign-off's mutant runs see it (commit f0a8c24, runs/r16_release_1_1.rst).
 
@@ -74,7 +74,7 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 | command | result |
 |---|---|
 | `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, equivalence, early sign-off and the floorplan check |
-| `make signoff SIGNOFF_ARGS=--record` | both releases to GDS and their views, the sign-off command on both configurations side by side, then the project's checks on both databases (TIME in run r16) |
+| `make signoff SIGNOFF_ARGS=--record` | both releases to GDS and their views, the sign-off command on both configurations side by side, then the project's checks on both databases (4 hours 25 minutes in run r16, on 8 threads and three sign-off jobs for each configuration) |
 | `make views`, `make eco-views` | GDS, LEF, Liberty, netlist, SPEF and SDC of release 1.0 and of release 1.1 |
 | `make synth`, `make floorplan`, `make place`, `make route`, `make vt` | the release 1.0 flow by stage |
 | `make eco-synth`, `make eco-place`, `make eco-route`, `make eco-gds` | the release 1.1 ECO by stage, from the routed 1.0 database |
