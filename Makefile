@@ -10,6 +10,8 @@ include tools/lanes.mk
 -include targets.mk
 -include views.mk
 -include eco.mk
+-include gate_checks.mk
+-include idle_checks.mk
 
 export DESIGN PLATFORM_DIR
 
