@@ -8,23 +8,70 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, clocked well before the registers
-# around them. Their clock pins are taken off before the tree and hung on the register tree after.
-set macro_clocks {}
+# ROOT AND SRAM CLOCK GATES
+# The root gate stands by the core_clk pin, ahead of every sink but the always-on set, and each SRAM
+# gate stands at its macro's clock pin, so that the tree reaches each gate as one of its sinks and
+# no wire longer than a gate's own reach runs to a macro. Both are sized up from the wrapper's
+# cell, which cannot drive a macro clock pin within the clock slew limit.
+set gate_cell [$db findMaster $macro_gate_cell]
+
+proc clock_gate_driving {iterm} {
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return NULL
+}
+
+proc place_beside {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+set root_pin [$block findBTerm core_clk]
+set root_gate [$block findInst $root_gate_name]
+if {$root_gate eq "NULL"} {
+    error "cts: no root clock gate $root_gate_name"
+}
+$root_gate swapMaster $gate_cell
+set pin_box [[lindex [$root_pin getBPins] 0] getBBox]
+set core [$block getCoreArea]
+place_beside $root_gate [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core yMax] - 4 * [$gate_cell getHeight]}]
+puts "cts: root clock gate [$root_gate getName] at the core_clk pin"
+
+set macro_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} continue
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
         if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} continue
-        lappend macro_clocks [list $iterm [$net getName]]
-        $iterm disconnect
+        set gate [clock_gate_driving $iterm]
+        if {$gate eq "NULL"} {
+            error "cts: [$inst getName] has no clock gate at its clock pin"
+        }
+        $gate swapMaster $gate_cell
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        set macro_box [$inst getBBox]
+        if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+            set gate_x [expr {[$macro_box xMin] - 2 * [$gate_cell getWidth]}]
+        } else {
+            set gate_x [expr {[$macro_box xMax] + [$gate_cell getWidth]}]
+        }
+        place_beside $gate $gate_x $pin_y
+        puts "cts: [$gate getName] at the clock pin of [$inst getName]"
+        incr macro_gates
     }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock nets"
+if {$macro_gates != 6} {
+    error "cts: $macro_gates SRAM clock gates found, not 6"
+}
+detailed_placement
 
 # CLOCK TREES
 # Clock wires are estimated on M5, where the trunks run, instead of the platform's average.
@@ -48,60 +95,116 @@ foreach clock [all_clocks] {
     }
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, driven by the net that drives the nearest
-# register leaf of its former clock net. The SRAM then sees the registers' insertion delay, and no
-# leaf takes the extra load, which broke the clock slew limit at its registers.
-proc tree_leaves {net} {
-    set leaves {}
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match BUF* $master]} {
-            set output [[$iterm getInst] findITerm Y]
-            lappend leaves {*}[tree_leaves [$output getNet]]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
-            incr registers
-        }
-    }
-    if {$registers > 0} {
-        lappend leaves $net
-    }
-    return $leaves
+# ROOT GATE IN PLACE OF A BUFFER STAGE
+# The tree builder puts a leaf buffer ahead of the root gate and a root buffer of its own behind it,
+# two stages that every gated register would see on top of the tree of release 1.1, and the modem
+# clocks its side of the ports at that tree's mean arrival. The gate is fed from the root buffer
+# and drives the first level of its tree itself, and the always-on branch then gives up the delay
+# buffers that balanced it to the later tree.
+# Both sides are read as the late arrival, the slow corner's.
+proc clock_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-set index 0
-foreach pair $macro_clocks {
-    lassign $pair iterm name
-    lassign [$iterm getAvgXY] -> pin_x pin_y
-    set best ""
-    set best_distance Inf
-    foreach leaf [tree_leaves [$block findNet $name]] {
-        foreach driver [$leaf getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [$driver getAvgXY] -> x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best $driver
-                set best_distance $distance
-            }
+proc tree_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc single_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
         }
     }
-    if {$best eq ""} {
-        error "cts: no register leaf below $name for [[$iterm getInst] getName]"
+    if {[llength $loads] != 1} {
+        return NULL
     }
-    set leaf_buffer [$best getInst]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [[$iterm getInst] getName] clocked by [$buffer getName], a copy of [$leaf_buffer getName]"
-    incr index
+    return [lindex $loads 0]
 }
+
+proc bypass_buffer {block buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+puts [format "cts: registers' mean late arrival %.1f ps as the tree was built" [tree_mean]]
+
+set gate_clock [$root_gate findITerm CLK]
+set leaf_buffer [[[$gate_clock getNet] getFirstOutput] getInst]
+if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "cts: the root gate is driven by [$leaf_buffer getName], not by a leaf buffer"
+}
+$gate_clock disconnect
+$gate_clock connect [[$leaf_buffer findITerm A] getNet]
+
+set gated_load [single_load [[$root_gate findITerm GCLK] getNet]]
+if {$gated_load eq "NULL" || ![string match BUF* [[[$gated_load getInst] getMaster] getName]]} {
+    error "cts: the root gate drives no single root buffer"
+}
+set gated_root [[$gated_load getInst] getName]
+bypass_buffer $block [$gated_load getInst]
+$root_gate swapMaster $gate_cell
+puts "cts: root gate fed from the root buffer, $gated_root taken out behind it"
+
+# The always-on registers hang at the end of a chain of single buffers from the leaf buffer, which
+# the builder added to balance them. Buffers come out of the chain, from its start, while the
+# branch stays later than the gated registers' mean by more than half a stage.
+proc branch_arrival {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend arrivals {*}[branch_arrival [[[$iterm getInst] findITerm Y] getNet]]
+        } else {
+            lappend arrivals [clock_arrival $iterm]
+        }
+    }
+    return $arrivals
+}
+
+proc branch_means {leaf_buffer} {
+    set branch [branch_arrival [[$leaf_buffer findITerm Y] getNet]]
+    return [list [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}] [tree_mean]]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+lassign [branch_means $leaf_buffer] branch_mean tree_mean
+puts [format "cts: always-on branch at %.1f ps against the tree's mean of %.1f ps" $branch_mean $tree_mean]
+set removed 0
+while {1} {
+    set chain_start [single_load [[$leaf_buffer findITerm Y] getNet]]
+    if {$chain_start eq "NULL" || ![string match BUF* [[[$chain_start getInst] getMaster] getName]]} break
+    set chain_buffer [$chain_start getInst]
+    set stage [expr {[clock_arrival [$chain_buffer findITerm Y]] - [clock_arrival $chain_start]}]
+    if {$branch_mean - $tree_mean < $stage / 2.0} break
+    bypass_buffer $block $chain_buffer
+    estimate_parasitics -placement
+    incr removed
+    lassign [branch_means $leaf_buffer] branch_mean tree_mean
+}
+puts [format "cts: %d delay buffers taken out of the always-on branch, now %.1f ps against the tree's mean of %.1f ps" \
+          $removed $branch_mean $tree_mean]
 
 # BUDGETS AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival at each corner.

@@ -2,8 +2,9 @@
 set site asap7sc7p5t
 set row_height 0.270
 set tap_cell TAPCELL_ASAP7_75t_L
-# RVT cells enter only by the swap after routing, never by repair.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_R}
+# RVT cells enter only by the swap after routing, never by repair. Clock gates stay off SLVT, whose
+# leakage runs through the idle window, since their enables have slack to spare.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 set wide_macro fakeram_256x128
 set narrow_macro fakeram_256x64
 
@@ -61,6 +62,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_sink_slew 60
+set root_gate_name u_root_gate.u_icg
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
 
 # REPAIR
 set hold_margin 15
