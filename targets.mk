@@ -124,3 +124,19 @@ check-targets:
 	done; \
 	echo "$$failed target checks failed"; \
 	[ $$failed -eq 0 ]
+
+# SRAM CLOCKS
+# Each macro's clock driver, insertion, slew, gate enable, read and hold figures on the routed
+# database, at SS and at FF.
+SRAM_CLOCK_STAGE ?= $(VIEW_STAGE)
+
+.PHONY: sram-clock-report
+sram-clock-report:
+	@mkdir -p $(TARGETS_DIR) $(BUILD)/logs
+	@for corner in ss ff; do \
+	    env MODEL_CORNER=$$corner REPORT_DB=$(BUILD)/$(SRAM_CLOCK_STAGE).odb REPORT_SPEF=$(BUILD)/$(SRAM_CLOCK_STAGE).spef \
+	        SDC_FILE=constraints/func.sdc $(LAYOUT_RUN) $(BUILD)/logs/sram_clocks_$$corner.log flow/sram_clocks.tcl \
+	        > /dev/null || exit 1; \
+	    echo "$(SRAM_CLOCK_STAGE) $$corner"; \
+	    grep '^SRAM CLOCK' $(BUILD)/logs/sram_clocks_$$corner.log; \
+	done | tee $(TARGETS_DIR)/sram_clocks.txt

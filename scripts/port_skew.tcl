@@ -11,11 +11,16 @@ foreach threshold {L SL R} {
 read_lef $platform/lef/$wide_macro.lef
 read_lef $platform/lef/$narrow_macro.lef
 
-# SS CORNER
+# ONE CORNER
+# SS unless SKEW_CORNER names FF. The SRAMs' typical view serves both.
+set tag SS
+if {[info exists ::env(SKEW_CORNER)] && $::env(SKEW_CORNER) ne ""} {
+    set tag [string toupper $::env(SKEW_CORNER)]
+}
 foreach threshold {LVT SLVT RVT} {
-    foreach name [list AO_${threshold}_SS_nldm_211120.lib.gz INVBUF_${threshold}_SS_nldm_220122.lib.gz \
-                      OA_${threshold}_SS_nldm_211120.lib.gz SIMPLE_${threshold}_SS_nldm_211120.lib.gz \
-                      SEQ_${threshold}_SS_nldm_220123.lib] {
+    foreach name [list AO_${threshold}_${tag}_nldm_211120.lib.gz INVBUF_${threshold}_${tag}_nldm_220122.lib.gz \
+                      OA_${threshold}_${tag}_nldm_211120.lib.gz SIMPLE_${threshold}_${tag}_nldm_211120.lib.gz \
+                      SEQ_${threshold}_${tag}_nldm_220123.lib] {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
     }
 }
@@ -85,7 +90,7 @@ proc port_registers {pattern} {
 # SPREAD BY PORT GROUP
 # A register passes within 5% of its clock's period or 30 ps of the clock's mean arrival, whichever
 # is wider, as sign-off holds ASAP7 port registers.
-puts "layout $::env(SKEW_DEF), wires $wires, SS corner"
+puts "layout $::env(SKEW_DEF), wires $wires, $tag corner"
 set failed 0
 set groups 0
 foreach group {est rpt cfg scan} {
@@ -110,8 +115,9 @@ foreach group {est rpt cfg scan} {
         if {$verdict eq "FAIL"} {
             incr failed
         }
-        set text [format "%s port_skew %s on %s: %d registers, insertion %.1f to %.1f ps" \
-                      $verdict $group $clock_name [llength $pins] $earliest $latest]
+        set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set text [format "%s port_skew %s on %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps" \
+                      $verdict $group $clock_name [llength $pins] $earliest $latest $group_mean]
         puts [format "%s, mean of the tree %.1f ps, spread %.1f ps (limit %.1f ps)" $text $mean $spread $limit]
     }
 }
