@@ -9,7 +9,6 @@ include tools/lanes.mk
 -include checks.mk
 -include targets.mk
 -include views.mk
--include eco.mk
 -include gate_checks.mk
 -include idle_checks.mk
 

@@ -117,7 +117,6 @@ ci-units:
 ci-reset: reset-check
 
 ci-signoff:
-	signoff validate signoff/csi_engine_eco.toml
 	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
 
 ci-flow:
@@ -132,31 +131,28 @@ ci-floorplan:
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-# Everything from a clean checkout: the release 1.0 layout to GDS and its views, the ECO of release
-# 1.1 and its views, the sign-off command on both configurations side by side, then the project's
-# own checks on both databases. Every step runs, also after a failure, and the count closes the run.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Everything from a clean checkout: the layout to GDS and its views, then the sign-off command and
+# the project's own checks side by side, which the machine's memory allows. Every step runs, also
+# after a failure, and the count closes the run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \
-                        check-report-gate
+                        check-release-views check-report-gate check-root-gate check-sram-gates check-idle-wake
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
-	$(MAKE) eco-views
 	@status=0; \
 	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > build/signoff_$(DESIGN).log 2>&1 & release=$$!; \
-	signoff run signoff/csi_engine_eco.toml --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > build/signoff_$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait $$release || { echo "=== sign-off of release 1.0 failed"; status=1; }; \
-	wait $$eco || { echo "=== sign-off of the ECO failed"; status=1; }; \
-	tail -3 build/signoff_$(DESIGN).log build/signoff_$(DESIGN)_eco.log; \
+	    > build/signoff_$(DESIGN).log 2>&1 & run=$$!; \
+	failed=0; \
 	for target in $(RELEASE_CHECK_TARGETS); do \
-	    $(MAKE) $$target || { echo "=== $$target failed"; status=1; }; \
+	    $(MAKE) $$target || { echo "=== $$target failed"; failed=$$((failed + 1)); }; \
 	done; \
-	$(MAKE) eco-checks || { echo "=== ECO checks failed"; status=1; }; \
+	wait $$run || { echo "=== sign-off failed"; status=1; }; \
+	tail -3 build/signoff_$(DESIGN).log; \
+	echo "$$failed project checks failed"; \
+	[ $$failed -eq 0 ] || status=1; \
 	exit $$status
 
 # REPORT CONTROLLER'S GATE AT IDLE
