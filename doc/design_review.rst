@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. The release 1.1 plan, which gates the SRAM clocks, was read twice by readers with no part in it. The first reading gave cases E1 to E5, which changed the plan before the ECO script was written, and the second gave case R26. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
+The plan was read against the requirements in three passes before design work started: ordinary operation, then limits, errors and mode changes, then the area, timing and power budgets. A second reading of the plan added cases 12 to 15. The release 1.1 plan, which gates the SRAM clocks, was read twice by readers with no part in it. The first reading gave cases E1 to E5, which changed the plan before the ECO script was written, and the second gave case R26. The release 1.2 plan, which gates core_clk's tree at its root and moves the SRAM gates into the RTL, was read once in the same way and gave cases P1 to P4. Case E1 is read again for release 1.2, whose gates are placed by the clock tree stage. Each row gives the failing case, its severity, the fix now in the csi_engine specification, and the test or run that covers it. The status column says what has been run so far. "Closed" means that the covering test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,27 @@ The plan was read against the requirements in three passes before design work st
      - The ECO reads the threshold swap's own SPEF (8_vt.spef) beside the release database, and its stage key holds that file.
      - ``make eco-place`` from a clean checkout.
      - closed: the ECO of run r15 read 8_vt.spef
+   * - P1
+     - The stretched core reset holds the register file in WAIT_LOW with every gate forced open. When it ends no wake term is high, so a root gate that follows the wake terms alone stops the clock before WAIT_LOW reaches IDLE. The first register access then raises the request level, which WAIT_LOW waits to see low, and no acknowledge comes. The stream input's running flag also stays at 0.
+     - high
+     - The hold-over count is loaded while the core reset is asserted, awake is held at 1 through the reset, and the register file's WAIT_LOW and the stream input's start-up count as states off idle (specification, "Root clock gate").
+     - The ten runs of the top-level bench, each with its first register access after reset, and the idle bench (``make check-idle-wake``), which counts 37 or 38 gated edges after every core reset and makes the first access after each reset at 0 to 20 cfg_clk cycles and after resets in mid-traffic. The planted fault root_wake_no_startup takes the fix out.
+     - closed: every run passes on the RTL, and with the fault all four idle runs fail on 20 gated edges after the reset. The ten bench runs still pass with the fault, because awake is loaded by the reset and gives the first edge out of it, at which WAIT_LOW leaves for IDLE
+   * - P2
+     - The clock tree stage took every macro clock pin off its net and hung it on a copy of the nearest register leaf. With the gate in the RTL that net is the gate's output, which drives no register, so the stage stops, or a quick repair bypasses the gate and the SRAMs are clocked at idle again.
+     - medium
+     - The stage sizes each SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that the gate is a sink of the register tree and drives only its pin.
+     - The SRAM gate checker over the ten bench runs (``make check-sram-gates``), the SRAM clock report (``make sram-clock-report``), and sign-off's clocks and electrical checks.
+     - open: figures of the release run to follow
+   * - P3
+     - cfg_clk has no gates, so its whole tree is among the 74 buffers ahead of the first gates, and 101 of the 133 ungated flops are cfg_clk's. About 0.6 mW of the root gate's 0.76 mW can go, which leaves about 1.8 mW at idle. Both factor loops are at 7 of 7 cycles, and a stage on a once-per-hypothesis path costs about 900 report cycles.
+     - medium
+     - The root gate is budgeted at 0.6 mW and leakage at 0.15 mW or more. Clock gates are kept off SLVT in every stage, and the paths that keep most SLVT cells after the threshold swap are taken in the RTL, with stages only off the latency-bound chains. The report-time target is 49,000 cycles.
+     - The idle power breakdown before and after, by class and threshold, and the threshold swap's SLVT report by unit and path group.
+     - open: figures of the release run to follow
+   * - P4
+     - The root gate adds a gate delay to every port register's clock, and the tree builder adds a leaf buffer ahead of the gate and a root buffer behind it. The modem clocks its side at the mean arrival of release 1.1 (253.8 ps at SS and 157.0 ps at FF), so its hold margins at FF shrink and its output budgets lose time, while the block's own port checks still pass.
+     - medium
+     - The clock tree stage feeds the root gate from the root buffer and lets it drive the first level of its tree, and the always-on branch gives up the balancing buffers that it no longer needs. The release compares its port arcs and the port registers' mean arrival with release 1.1's, and the integration notes give every arc that moved by more than 2 ps. A move of more than 10 ps makes the re-balance of the modem's clock branches a condition of the hand-off.
+     - ``make check-release-views`` against release 1.1's views, and the integration notes' table of moved arcs.
+     - open: figures of the release run to follow

@@ -174,7 +174,7 @@ A residual beat carries one residual vector of a group, and a channel beat one c
 
 A beat transfers at a rising edge of core_clk at which est_valid and est_ready are both high. The sender may change est_valid and the beat in any cycle, and need not hold an offered beat until it transfers. Beats that do not transfer are ignored. est_ready is a register output, so it does not depend on est_valid in the same cycle.
 
-While no input is in progress, est_ready waits for est_valid. It stays low until est_valid has been high at a rising edge, and then rises after the next edge if the engine may take a new input, so the first beat of an input transfers at the third edge at which it is offered at the earliest. est_ready goes on waiting for est_valid until that first beat has passed the skid buffer, two edges after it transfers, so a gap in est_valid just after the first beat can hold est_ready low for a cycle. No beat is lost by it. After that, within the input, est_ready does not wait for est_valid. The sender must raise est_valid without waiting for est_ready, or the link stops.
+While no input is in progress, est_ready waits for est_valid. It stays low until est_valid has been high at a rising edge, and then rises after the next edge if the engine may take a new input, so the first beat of an input transfers at the third edge at which it is offered at the earliest. Once the engine has been idle for 16 cycles its core clock is stopped, and waking it takes one more edge, so the first beat then transfers at the fourth offered edge at the earliest. est_ready goes on waiting for est_valid until that first beat has passed the skid buffer, two edges after it transfers, so a gap in est_valid just after the first beat can hold est_ready low for a cycle. No beat is lost by it. After that, within the input, est_ready does not wait for est_valid. The sender must raise est_valid without waiting for est_ready, or the link stops.
 
 A report's input is the sequence of beats from the first beat after the previous input's est_last up to and including the next beat with est_last. Its order and the error codes are given in the csi_engine specification, section "Stream order and errors". When a beat breaks a rule, the engine accepts and drops it and the beats after it, up to and including the first beat with est_last, and then sends an error report.
 
@@ -204,7 +204,7 @@ An access is a four-phase handshake on cfg_clk:
 3. The requester lowers cfg_req. The engine lowers cfg_ack at the edge after the one that first samples cfg_req low.
 4. The next access may start in any cycle after the one in which cfg_ack is low.
 
-cfg_rdata and cfg_error are defined only while cfg_ack is high. The inputs are sampled at every rising edge of cfg_clk, so a request counts from the first edge at which cfg_req is high. The engine performs the access in the core domain at one core_clk edge between the rise of cfg_req and the rise of cfg_ack. In normal operation cfg_ack rises at the 7th or 8th cfg_clk edge after the one that first samples cfg_req high, and one edge later where a synchronizer resolves late. A requester must not depend on this figure.
+cfg_rdata and cfg_error are defined only while cfg_ack is high. The inputs are sampled at every rising edge of cfg_clk, so a request counts from the first edge at which cfg_req is high. The engine performs the access in the core domain at one core_clk edge between the rise of cfg_req and the rise of cfg_ack. In normal operation cfg_ack rises at the 7th or 8th cfg_clk edge after the one that first samples cfg_req high, and one edge later where a synchronizer resolves late. An access to an idle engine wakes its core clock for the access alone, which adds two core_clk cycles inside the same bound. A requester must not depend on this figure.
 
 Register map
 ------------

@@ -530,27 +530,56 @@ Every crossing between the clocks is a level through a two-stage synchronizer, o
 
 Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. The estimator pins are captured through a gate that opens while est_ready is high. While no input is in progress est_ready waits for est_valid, read through a register of its own, so the capture register stands still while the block is idle and every est\_ pin still ends at a register. Of 14,736 registers at 3 lanes, all but about 100 in the cfg_clk side of the register port and the est_ready path are behind a gate.
 
+Root clock gate
+---------------
+
+One clock gate, through the clock-gate wrapper, stands after core_clk's root buffer by the core_clk pin and clocks every core_clk sink except a small always-on set. While the engine has no work, the gate stops the whole core tree below it, so an idle copy clocks only the root buffer, the always-on registers and cfg_clk's side.
+
+.. list-table:: Always-on registers on the free core_clk
+   :header-rows: 1
+
+   * - register
+     - why it runs while the core sleeps
+   * - core reset synchronizer and stretcher (u_reset_core)
+     - a core reset must reach the gate to open it
+   * - request synchronizer of the register file
+     - a register access wakes the core
+   * - est_valid sampling register of the stream input (valid_seen)
+     - an offered beat wakes the core
+   * - wake logic (u_core_wake)
+     - holds the gate's enable and the hold-over count
+
+cfg_clk has no root gate, and its synchronizers stay on the free cfg_clk as before. The always-on registers are scan flops of the core_clk chains.
+
+The gate's enable is the always-on register awake, set at every edge at which one of the wake terms is high, and for 16 more edges after the last of them falls:
+
+- a unit off its idle state: the front end, the hypothesis engines or the report back end busy (the flags that the STATUS register's busy bit ORs), a report not yet taken on the link included;
+- the stream input off its idle state: its control gate's enable, est_ready, a capture pending, or its start-up after reset;
+- the register file off IDLE (WAIT_LOW after reset included), or the synchronized request level or the acknowledge level high;
+- est_valid seen high at the pin by valid_seen.
+
+The hold-over count is loaded at every edge at which a wake term is high and while the core reset is asserted, and awake is held at 1 during the reset. So when a reset ends, every unit reaches its idle state on a running clock, and the register file leaves WAIT_LOW, before the gate can close. The clock-gate wrapper also ORs the core reset into the enable, and scan_en drives the cell's test enable, so a reset or scan shift opens the gate at once, as it opens every other gate of the domain. A gated unit keeps its state while its clock is stopped, so its idle flags stay valid and the enable is computed from them while the core sleeps.
+
+Waking takes two edges. A wake term seen at one edge sets awake at the next, and the gate passes the edge after that. The sequences at the ports:
+
+- est_valid. valid_seen samples est_valid at edge 1, awake rises at edge 2, and the stream input's first clocked edge is edge 3, at which est_ready is set. The first beat of an input transfers at edge 4 at the earliest when the core sleeps, one edge later than when it is awake.
+- Register access. The request level passes the two-stage synchronizer, awake rises at the next edge, and the register file takes the request at the edge after. The access takes two core_clk cycles more than when the core is awake, and cfg_ack still rises within the cfg_clk edges that the interface specification gives. The core sleeps again 16 edges after the acknowledge level falls.
+- Core reset. The reset synchronizer's output opens the gate from its first edge, so the registers see the reset as before. awake and the count are loaded while the reset is asserted.
+- Scan. scan_en holds the gate open, so every flop shifts.
+
+The gate's enable path starts at awake, which the tree clocks at the registers' insertion delay, and ends at the gate by the pin, which the tree reaches far earlier. It is timed as a normal path of core_clk, and the layout's reports give its setup and hold slack.
+
 SRAM clock gates
 ----------------
 
-Release 1.1 stops each SRAM macro's clock in every cycle in which that macro has no access. The change is a functional ECO on the routed 1.0 database, so the floorplan, the placement and the clock tree of 1.0 stay as they are apart from the cells that the gates need.
+Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper, so each macro's clock stops in every cycle in which that macro has no access. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock. The read register beside the macros keeps its own gate, which opens a cycle after an issued read. Release 1.1 added these gates by a functional ECO; from release 1.2 they are in the RTL.
 
-Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock as in 1.0. The read register beside the macros keeps its own gate, which opens a cycle after an issued read, and takes its clock from the core tree as before.
+A macro clock pin is 25 fF. The wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew into it at SS, far beyond the 60 ps clock slew limit, while ICGx8DC gives 36 ps and 43 ps. The clock tree stage therefore sizes every SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that each gate is a sink of the register tree and drives only the short wire to its pin. The root gate is sized and placed in the same step. The gates' enables come from the macro enable's logic ahead of any hold buffer on ce_in, as in release 1.1, because the gate's setup time at SS (60 to 100 ps) is longer than the macro's 50 ps.
 
-In the layout each gate stands between the macro's leaf buffer copy (clkbuf_sram_0 to 5, which the clock-tree stage places at the clock pin) and the macro's clock pin. The buffer copy keeps its place and its input, and drives only the gate. The gate samples its enable where the macro sampled ce_in in 1.0, one buffer delay later than a gate placed ahead of the copy would.
-
-The figures below were worked out from the kit's SS and FF tables and from the release run r14's database, read at SS for setup and at FF for hold, before the ECO was written. The ECO's first build, run r15, measured them on the routed database, and its figures follow each estimate.
-
-- Gate size. A macro clock pin is 25 fF. With an input slew of 27 ps, the wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew at SS, far beyond the 60 ps clock slew limit. ICGx8DC gives 36 ps and 43 ps at SS, and 19 ps and 21 ps at FF. The ECO sizes every gate to ICGx8DC. Its clock pin is 5.7 fF, so the buffer copy, which drove the 25 fF macro pin in 1.0, becomes a little faster.
-- Macro clock insertion. The macro clock arrives about 19 ps later at FF and 36 ps later at SS than in 1.0, less the buffer copy's gain. Run r15 measured 12 to 16 ps at FF and 21 to 28 ps at SS, with the clock slew at most 37.2 ps.
-- Enable setup. The gate's setup time at SS is 60 to 100 ps, against the macro's 50 ps, and the OR with the reset adds about 25 ps. In r14 the Gram store's ce_in has 25.4 ps and 28.2 ps of setup slack, so a gate fed from the ce_in pin's net would miss by about 30 ps. That net is the output of four hold buffers (about 148 ps at SS), which are there for the macro's 50 ps hold time. The gate's hold time is negative, so each gate's enable is taken from the macro enable's logic ahead of the hold buffers. That leaves about 95 ps for the Gram store's gates. The factor and metric stores' ce_in had 169 to 375 ps. In run r15 the gates' enables have 70.4 ps (factor store), 74.1 ps (Gram store) and 262.9 ps (metric store) at the least.
-- Enable hold. Taken ahead of the hold buffers, the enable's shortest path is shorter than the macro's. The gate's hold time is below zero, and run r15 reads at least 79.1 ps of hold slack at FF.
-- Hold at the macro inputs. In r14 the worst hold slack of any SRAM input pin at FF is 38.8 ps, no pin is below 30 ps and two are below 40 ps. The later macro clock takes about 19 ps from each, which leaves about 20 ps without new hold buffers. Run r15 reads 23.6 ps at the least, and the ECO added no hold buffer.
-- Read path. The read register beside the macros keeps its clock. The macro-to-register setup slack in r14 is 546.5 ps at the least, and the later macro clock takes about 36 ps of it. Run r15 reads 518.6 ps at the least.
 - Reset in mid-traffic. The gates open at the first core_clk edge of the stretched reset. The requesters are in reset by then, so the macros see edges with ce_in low and make no access.
-- Scan shift. scan_en opens every gate, as in 1.0, so the macros see the shift clock and their contents are not kept across a shift, as before.
+- Scan shift. scan_en opens every gate, so the macros see the shift clock and their contents are not kept across a shift.
 
-The testbench gets a checker, bound into each store wrapper, that fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. It counts each macro's accesses. Because the bind reaches inside the design, sign-off runs it as an extra bench, and ``make check-sram-clocks`` runs it over all ten runs of the bench.
+The SRAM gate checker, bound into the clock-gate cell and watching the six gates by name, fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. The root gate checker fails the workload on any gated core_clk edge in the idle window. Both run as extra benches of sign-off, so its mutant runs, which read a flattened netlist, see them.
 
 Floorplan
 ---------
@@ -579,6 +608,6 @@ The RTL was frozen at commit 3d9fe7b. Any later change needs a reason from a rep
 - The factor word's unread clamp flag is dropped (design review R23).
 - The stream input's capture register and control clock stop while the block waits for input (the idle power breakdown of run r11, design review R24).
 
-Release 1.1 changes the frozen RTL only through the patches in eco/, which make applies to a copy. They add the SRAM clock gates to the store wrapper (design review R25) and the checker of the macro clocks to the testbench.
+Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4).
 
 At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.
