@@ -45,7 +45,7 @@ synth: $(BUILD)/synth.v
 
 # FLOORPLAN AND POWER GRID
 $(BUILD)/2_1_floorplan.key: $(BUILD)/synth.v FORCE
-	$(call content_key,$< flow/floorplan.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc)
+	$(call content_key,$< flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.key
 	@mkdir -p $(BUILD)/logs

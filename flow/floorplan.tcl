@@ -150,15 +150,32 @@ foreach layer {M8 M9} {
 }
 
 # PINS
-set middle [expr {$width / 2}]
-set split [expr {$height * $west_scan_share}]
-set_io_pin_constraint -pin_names [get_ports {est_*}] -region left:[expr {$split + $pin_corner_gap}]-[expr {$height - $pin_corner_gap}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region left:$pin_corner_gap-$split
-set_io_pin_constraint -pin_names [get_ports {cfg_*}] -region top:$pin_corner_gap-[expr {$middle - 8}]
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] -region top:[expr {$middle - 6}]-[expr {$middle + 6}]
-set_io_pin_constraint -pin_names [get_ports {rpt_*}] -region top:[expr {$middle + 8}]-[expr {$width - $pin_corner_gap}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude right:* -exclude bottom:* -corner_avoidance $pin_corner_gap
+# The pins stand where release 1.1 placed them, est_ and scan_ on the west edge, cfg_, the clocks
+# and resets and rpt_ on the north edge, so that the abstract and the floorplan of the level above
+# stay as they are. Each shape is drawn as the release's database holds it.
+proc pin_shape {name layer x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: no port $name for its pin"
+    }
+    set units [$block getDbUnitsPerMicron]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+    $bpin setPlacementStatus PLACED
+}
+source [file join [file dirname [info script]] pins.tcl]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "floorplan: ports without a pin: $unplaced"
+}
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def

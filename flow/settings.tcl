@@ -21,11 +21,6 @@ set keepout_layers {M1 M2 M3 M4}
 set macro_channel 12.0
 set macro_halo 1.0
 set tap_distance 25
-set pin_layer_horizontal M4
-# North pins stand on M7, above the M5 and M6 straps that reach the die's edge.
-set pin_layer_vertical M7
-set pin_corner_gap 4.0
-set west_scan_share 0.30
 
 # POWER GRID
 set rail_width 0.018
