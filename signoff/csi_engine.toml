@@ -60,19 +60,68 @@ reason = "the response's read data and error are held while the acknowledge leve
 
 # EXTRA BENCHES
 # The workload with a checker bound into the report controller: its unit clock gate must stay shut
-# through the idle window (mutant 107 of runs/r05, unit_active stuck at 1, survived the ten runs).
+# from the last report through the idle window (mutant 107 of runs/r05, unit_active stuck at 1,
+# survived the ten runs).
 [[extra_bench]]
 top = "csi_engine_tb"
 files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/report_gate_check.sv"]
 plusargs = ["+test=workload"]
 timescale = "1ns/1ps"
 
+# The workload with the root gate checker bound into every clock-gate cell: the root gate must stay
+# shut through the idle window, and open in every cycle of the core reset. It catches the root
+# enable stuck at 1, which no port shows.
+[[extra_bench]]
+top = "csi_engine_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/root_gate_check.sv"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
+# The workload and the core reset run with the SRAM gate checker bound into every clock-gate cell and
+# every macro: a macro clock edge needs ce_in high, or the core reset or scan_en holding its gate
+# open, and none may fall in the workload's idle window.
+[[extra_bench]]
+top = "csi_engine_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/sram_gate_check.sv"]
+plusargs = ["+test=workload", "+test=core_reset"]
+timescale = "1ns/1ps"
+
+# The idle bench of the root clock gate: register accesses, inputs, core resets and scan_en while the
+# core is idle, with a monitor bound into the clock-gate cell that counts the root gate's edges.
+[[extra_bench]]
+top = "idle_wake_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tests/idle/root_gate_monitor.sv", "tests/idle/idle_wake_tb.sv"]
+plusargs = ["+test=idle_access", "+test=second_input", "+test=reset_wake", "+test=first_access"]
+timescale = "1ns/1ps"
+
 # FAULTS
-# Mutant 107 planted by hand. Sign-off runs the extra bench above only inside its coverage and mutants
-# checks, where a failing run is an error of the check and not a failing item, so the fault is judged
-# by the same checker on the project's simulator.
+# Mutant 107, the root enable stuck at 1 and the SRAM gates held open, planted by hand. Sign-off runs
+# the extra benches above only inside its coverage and mutants checks, where a failing run is an error
+# of the check and not a failing item, so each fault is judged by the same checker on the project's
+# simulator.
 [[fault]]
 name = "report_gate_stuck_open"
 patch = "tests/faults/report_gate_stuck_open.patch"
 command = "make check-report-gate"
 says = "REPORT_GATE FAIL"
+
+[[fault]]
+name = "root_enable_stuck"
+patch = "tests/faults/root_enable_stuck.patch"
+command = "make check-root-gate"
+says = "ROOT_GATE FAIL"
+
+[[fault]]
+name = "sram_gate_open"
+patch = "tests/faults/sram_gate_open.patch"
+command = "make check-sram-gates"
+says = "SRAM_CLOCK FAIL"
+
+# The start-up fix of the root gate taken out. The design's own runs still pass, since awake is set by
+# the reset and gives the first edge out of it, so the fault is judged by the idle bench, which counts
+# the gated edges after every core reset.
+[[fault]]
+name = "root_wake_no_startup"
+patch = "tests/faults/root_wake_no_startup.patch"
+command = "make check-idle-wake"
+says = "IDLE_WAKE FAIL"
