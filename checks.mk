@@ -170,4 +170,4 @@ check-report-gate:
 	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(REPORT_GATE_LOG) || grep -q "REPORT_GATE FAIL" $(REPORT_GATE_LOG); then \
 	    echo "FAIL: report gate check (log $(REPORT_GATE_LOG))"; exit 1; \
 	fi; \
-	echo "PASS: report gate check, the report controller's unit gate is shut through the idle window"
+	echo "PASS: report gate check, the report controller's unit gate is shut from the last report to the end of the idle window"

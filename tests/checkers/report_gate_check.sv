@@ -8,6 +8,7 @@ module report_gate_check (
 
   localparam int  ERRORS_PRINTED = 8;
   localparam int  IDLE_DELAY_EDGES = 100;      // the bench's wait_cycles(100) before the idle window
+  localparam int  SETTLE_EDGES = 8;            // from the last report beat to the unit's idle state
   localparam real IDLE_LENGTH_NS = 20100.0;    // the bench's idle loop
 
   // NAMES
@@ -49,19 +50,25 @@ module report_gate_check (
 
   // IDLE WINDOW
   // Found as the workload finds it: 100 edges after the first edge with every report taken and the
-  // link idle, for 20,100 ns, with the bounds rounded as the FIGURE lines round them. Mutant 107 of
-  // run r05 (unit_active stuck at 1) leaves the gate open here, and no port shows it.
+  // link idle, for 20,100 ns, with the bounds rounded as the FIGURE lines round them. The check starts
+  // 8 edges after the link falls idle, because the root gate stops every unit clock through the idle
+  // window itself and its hold-over is the stretch in which the unit gate must be seen shut. Mutant
+  // 107 of run r05 (unit_active stuck at 1) leaves the gate open there, and no port shows it.
   longint     last_clk_edge_ps = -1;
   longint     period_ps = 0;
   bit         idle_seen = 1'b0;
   int         idle_edges = 0;
   bit         idle_known = 1'b0;
+  bit         check_open = 1'b0;
+  longint     check_start_ps = 0;
   longint     idle_start_ps = 0;
   longint     idle_end_ps = 0;
   longint     idle_start_ns = 0;
   longint     idle_end_ns = 0;
 
-  always @(posedge clk) begin
+  // The window is counted on the block's free clock, since the cell's own clock stops with the
+  // root gate while the engine is idle.
+  always @(posedge csi_engine_tb.core_clk) begin
     longint  now;
     realtime now_ns;
     now_ns = $realtime;                        // a variable first: Verilator 5.046 multiplies $realtime as whole ns
@@ -78,6 +85,10 @@ module report_gate_check (
       end
     end else if (watched && workload && !idle_known) begin
       idle_edges++;
+      if (idle_edges == SETTLE_EDGES) begin
+        check_open = 1'b1;
+        check_start_ps = now;
+      end
       if (idle_edges == IDLE_DELAY_EDGES) begin
         idle_known = 1'b1;
         idle_start_ps = now;
@@ -109,7 +120,7 @@ module report_gate_check (
     end
   end
 
-  always @(negedge clk) begin
+  always @(negedge csi_engine_tb.core_clk) begin
     if (watched && edge_pending) begin
       judge();
     end
@@ -118,11 +129,11 @@ module report_gate_check (
   function automatic void judge();
     edge_pending = 1'b0;
     edges++;
-    if (idle_known && edge_ps >= idle_start_ns * 1000 && edge_ps <= idle_end_ns * 1000) begin
+    if (check_open && edge_ps > check_start_ps && (!idle_known || edge_ps <= idle_end_ns * 1000)) begin
       window_edges++;
       if (window_edges <= ERRORS_PRINTED) begin
-        $error("REPORT_GATE FAIL %s: gated clock edge at %0.3f ns inside the workload's idle window %0d to %0d ns",
-               gate_name, real'(edge_ps) / 1000.0, idle_start_ns, idle_end_ns);
+        $error("REPORT_GATE FAIL %s: gated clock edge at %0.3f ns, after the last report and before the end of the idle window at %0d ns",
+               gate_name, real'(edge_ps) / 1000.0, idle_end_ns);
       end
     end
   endfunction
@@ -130,7 +141,7 @@ module report_gate_check (
   // SUMMARY
   final begin
     if (watched) begin
-      $display("REPORT_GATE %s %s: %0d gated clock edges, %0d in the idle window%s",
+      $display("REPORT_GATE %s %s: %0d gated clock edges, %0d from 8 edges after the last report to the end of the idle window%s",
                window_edges == 0 ? "PASS" : "FAIL", gate_name, edges, window_edges,
                !workload ? "" : idle_known ? $sformatf(" %0d to %0d ns", idle_start_ns, idle_end_ns)
                                            : " (window not reached)");
