@@ -68,7 +68,200 @@ proc print_counts {label counts} {
               [cell_leakage_mw $label]]
 }
 
+# SLVT CELLS BY UNIT AND PATH GROUP
+# Logic cells have no hierarchy in their names, so each SLVT cell is charged to the endpoint of its
+# worst setup path. That endpoint is found by following the least slack forward from the cell's
+# output, and every output passed on the way keeps its endpoint for the next cell.
+set sequential_cells {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)}
+
+proc pin_slack {iterm} {
+    get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max
+}
+
+# A register's unit and bank, with generate and bit indices dropped.
+proc register_group {name} {
+    set name [string map {\\ {}} $name]
+    regsub {\$.*$} $name {} name
+    regsub {\.u_icg$} $name {} name
+    set parts [split $name .]
+    set unit [join [lrange $parts 0 end-1] .]
+    regsub -all {\[[0-9]+\]} $unit {[N]} unit
+    regsub {(\[[0-9]+\])+$} [lindex $parts end] {} bank
+    return [list $unit $bank]
+}
+
+proc endpoint_group {iterm} {
+    set trail {}
+    while {1} {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[info exists ::endpoint_of($name)]} {
+            set group $::endpoint_of($name)
+            break
+        }
+        lappend trail $name
+
+        set next NULL
+        set worst INF
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [set slack [pin_slack $load]] < $worst} {
+                    set worst $slack
+                    set next $load
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] ne "OUTPUT"} continue
+                set slack [get_property [sta::find_pin [$bterm getName]] slack_max]
+                if {$slack < $worst} {
+                    set worst $slack
+                    set next $bterm
+                }
+            }
+        }
+
+        if {$next eq "NULL"} {
+            set group {unconstrained {}}
+            break
+        }
+        if {[string match *dbBTerm* $next]} {
+            regsub {\[[0-9]+\]$} [string map {\\ {}} [$next getName]] {} port
+            set group [list port $port]
+            break
+        }
+        set inst [$next getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro [string map {\\ {}} [$inst getName]]
+            regsub -all {\[[0-9]+\]} $macro {[N]} macro
+            regsub {[0-9]+$} $macro N macro
+            regsub {\[[0-9]+\]$} [[$next getMTerm] getName] {} pin
+            set group [list $macro $pin]
+            break
+        }
+        if {[regexp $::sequential_cells [$master getName]]} {
+            set group [register_group [$inst getName]]
+            break
+        }
+
+        set iterm NULL
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && ($iterm eq "NULL" || [pin_slack $output] < $worst)} {
+                set worst [pin_slack $output]
+                set iterm $output
+            }
+        }
+    }
+    foreach name $trail {
+        set ::endpoint_of($name) $group
+    }
+    return $group
+}
+
+# One line per SLVT cell: kind, unit, path group, worst slack and leakage at SS.
+proc slvt_cells {block} {
+    array unset ::endpoint_of
+    set scene [sta::find_scene ss]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match *_ASAP7_75t_SL [$master getName]] || [physical_only $master]} continue
+        set kind logic
+        if {[string match ICG* [$master getName]]} {
+            set kind gate
+        } elseif {[regexp $::sequential_cells [$master getName]]} {
+            set kind flop
+        }
+        set output NULL
+        set output_slack INF
+        set worst INF
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            set slack [get_property $pin slack_max]
+            set worst [expr {min($worst, $slack)}]
+            if {[$iterm isOutputSignal]} {
+                if {$kind eq "logic" && [sta::is_clock $pin]} {
+                    set kind clock
+                }
+                if {$output eq "NULL" || $slack < $output_slack} {
+                    set output $iterm
+                    set output_slack $slack
+                }
+            }
+        }
+
+        if {$kind eq "clock"} {
+            set group {{clock tree} {}}
+        } elseif {$kind ne "logic" && ($output eq "NULL" || $worst < $output_slack)} {
+            set group [register_group [$inst getName]]
+        } elseif {$output eq "NULL"} {
+            set group {unconstrained {}}
+        } else {
+            set group [endpoint_group $output]
+        }
+        if {$kind in {logic clock}} {
+            set unit [lindex $group 0]
+        } else {
+            set unit [lindex [register_group [$inst getName]] 0]
+        }
+        set leakage [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 2]
+        lappend cells [list $kind $unit [join $group " "] $worst [expr {1e6 * $leakage}]]
+    }
+    return $cells
+}
+
+proc slvt_report {block label} {
+    set cells [slvt_cells $block]
+    set units {}
+    set groups {}
+    foreach cell $cells {
+        lassign $cell kind unit group slack leakage
+        if {$unit ni $units} {
+            lappend units $unit
+            foreach key {clock gate flop logic total leakage} {
+                set count($unit,$key) 0
+            }
+        }
+        incr count($unit,$kind)
+        incr count($unit,total)
+        set count($unit,leakage) [expr {$count($unit,leakage) + $leakage}]
+        dict lappend groups $group [list $kind $slack $leakage]
+    }
+
+    set lines [list "SLVT cells $label the swap: [llength $cells], by unit" \
+                   [format "%-66s %6s %6s %6s %6s %6s %9s" unit clock gates flops logic total "leak uW"]]
+    foreach unit [lsort $units] {
+        lappend lines [format "%-66s %6d %6d %6d %6d %6d %9.2f" $unit $count($unit,clock) $count($unit,gate) \
+                           $count($unit,flop) $count($unit,logic) $count($unit,total) $count($unit,leakage)]
+    }
+
+    set ranked {}
+    dict for {group members} $groups {
+        set slacks [lsort -real [lmap member $members {lindex $member 1}]]
+        set leakage [tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]
+        set logic [llength [lsearch -all -index 0 $members logic]]
+        lappend ranked [list $group [llength $members] $logic [lindex $slacks 0] \
+                            [lindex $slacks [expr {[llength $slacks] / 2}]] $leakage]
+    }
+    set ranked [lsort -integer -decreasing -index 1 $ranked]
+    set title "SLVT cells $label the swap by the endpoint of their worst setup path"
+    lappend lines "" "$title, top 20 of [llength $ranked] groups" \
+        [format "%-70s %6s %6s %9s %9s %9s" "endpoint unit and register bank" cells logic \
+             "worst ps" "median ps" "leak uW"]
+    foreach row [lrange $ranked 0 19] {
+        lappend lines [format "%-70s %6d %6d %9.1f %9.1f %9.2f" {*}$row]
+    }
+    lappend lines ""
+    set text [join $lines \n]
+    puts $text
+    set channel [open $::env(REPORTS_DIR)/8_vt_slvt.txt [expr {$label eq "before" ? "w" : "a"}]]
+    puts $channel $text
+    close $channel
+}
+
 print_counts before [threshold_counts $block]
+slvt_report $block before
 
 # CANDIDATES
 # Clock buffers and clock gates keep their cells, so that the tree's latency and skew stay as
@@ -191,6 +384,7 @@ while {1} {
 }
 
 print_counts after [threshold_counts $block]
+slvt_report $block after
 set hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]
 if {$hold_after < $hold_floor} {
     puts [format "vt: hold WNS %.1f ps is under the floor of %.1f ps on paths through unchanged cells" \
