@@ -50,6 +50,7 @@ module csi_front_tb;
     .MAC_LANES(MAC_LANES)
   ) u_dut (
     .clk             (clk),
+    .free_clk        (clk),
     .reset           (reset),
     .scan_en         (1'b0),
     .est_valid       (est_valid),
@@ -79,7 +80,9 @@ module csi_front_tb;
     .input_done      (input_done),
     .input_error_code(input_error_code),
     .factor_clamp    (factor_clamp),
-    .busy            (busy)
+    .busy            (busy),
+    .valid_seen      (),
+    .stream_active   ()
   );
 
   sram_pair #(

@@ -107,6 +107,7 @@ module registers_tb;
     .MAC_LANES(MAC_LANES)
   ) u_file (
     .clk              (core_clk),
+    .free_clk         (core_clk),
     .reset            (core_reset),
     .scan_en          (1'b0),
     .request_level    (request_seen),
@@ -124,7 +125,8 @@ module registers_tb;
     .hypothesis_clamp (hypothesis_clamp),
     .input_done       (input_done),
     .input_error_code (input_error_code),
-    .busy             (busy)
+    .busy             (busy),
+    .active           ()
   );
 
   // A level left high by the other side is emulated by holding it at 1 for a while.
