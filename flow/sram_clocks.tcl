@@ -39,15 +39,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set name [$inst getName]
     set clock_pin [get_pins $name/clk]
 
-    # The cell that drives the macro's clock pin: a leaf buffer copy or a clock gate.
+    # The cell that drives the macro's clock pin, and the clock gate found back through buffers.
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
     set driver_inst [$driver getInst]
     set driver_name "[$driver_inst getName]([[$driver_inst getMaster] getName])"
+    set gate_inst $driver_inst
+    while {[string match BUF* [[$gate_inst getMaster] getName]]} {
+        set upstream [[[$gate_inst findITerm A] getNet] getFirstOutput]
+        if {$upstream eq "NULL"} break
+        set gate_inst [$upstream getInst]
+    }
     set gate_setup ""
     set gate_hold ""
-    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
-        set gate_setup [get_property [get_pins [$driver_inst getName]/ENA] slack_max]
-        set gate_hold [get_property [get_pins [$driver_inst getName]/ENA] slack_min]
+    if {[string match ICG* [[$gate_inst getMaster] getName]]} {
+        if {$gate_inst ne $driver_inst} {
+            append driver_name " after [$gate_inst getName]([[$gate_inst getMaster] getName])"
+        }
+        set gate_setup [get_property [get_pins [$gate_inst getName]/ENA] slack_max]
+        set gate_hold [get_property [get_pins [$gate_inst getName]/ENA] slack_min]
     }
 
     set inputs {}
