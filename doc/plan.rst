@@ -574,7 +574,7 @@ SRAM clock gates
 
 Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper, so each macro's clock stops in every cycle in which that macro has no access. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock. The read register beside the macros keeps its own gate, which opens a cycle after an issued read. Release 1.1 added these gates by a functional ECO; from release 1.2 they are in the RTL.
 
-A macro clock pin is 25 fF. The wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew into it at SS, far beyond the 60 ps clock slew limit, while ICGx8DC gives 36 ps and 43 ps. The clock tree stage therefore sizes every SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that each gate is a sink of the register tree and drives only the short wire to its pin. The root gate is sized and placed in the same step. The gates' enables come from the macro enable's logic ahead of any hold buffer on ce_in, as in release 1.1, because the gate's setup time at SS (60 to 100 ps) is longer than the macro's 50 ps.
+A macro clock pin is 25 fF. The wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew into it at SS, far beyond the 60 ps clock slew limit, while ICGx8DC gives 36 ps and 43 ps. The clock tree stage therefore sizes every SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that each gate is a sink of the register tree and drives only the short wire to its pin. The tree builder then puts one buffer (BUFx16f or BUFx24) between each gate and its pin and sizes the gate down to ICGx1 or ICGx2, which leaves at most 23.0 ps of slew at the pin at SS (release run r19). The root gate is sized and placed in the same step, and after the tree it is fed from the root buffer and drives the first level of its tree as ICGx8DC. The gates' enables come from the macro enable's logic ahead of any hold buffer on ce_in, as in release 1.1, because the gate's setup time at SS (60 to 100 ps) is longer than the macro's 50 ps.
 
 - Reset in mid-traffic. The gates open at the first core_clk edge of the stretched reset. The requesters are in reset by then, so the macros see edges with ce_in low and make no access.
 - Scan shift. scan_en opens every gate, so the macros see the shift clock and their contents are not kept across a shift.
