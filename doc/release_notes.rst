@@ -1,6 +1,90 @@
 csi_engine release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 takes the idle power of each copy down at its causes, by a new RTL and a new layout in the outline of release 1.1. It is the database of commit eb9d38c, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r19, beside the locked files. Its figures stand in the README's table and in the run record of r19.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: a root clock gate by the core_clk pin stops core_clk's whole tree while the engine is idle. Its enable is an always-on register, held high while a unit or interface is off its idle state, a report is not yet taken, est_valid is seen at the pin or a register access is in progress, and for 16 cycles after. The core reset and scan_en open the gate. The reset synchronizer, the request synchronizer, the est_valid sampling register and the wake logic stay on the free clock (specification, "Root clock gate").
+- RTL: the SRAM clock gates of release 1.1 are in the store wrapper itself, so the ECO of release 1.1 is no longer needed.
+- Layout: the clock tree stage places the root gate by the pin and the SRAM gates at their macros' clock pins, feeds the root gate from the root buffer, lets it drive the first level of its tree, and keeps every clock gate off SLVT. The pins are drawn from release 1.1's routed database.
+- Verification: a root gate checker and an SRAM gate checker bound into the clock-gate cell, an idle bench with register accesses, inputs, resets and scan_en while the core sleeps, and the report gate checker counted on the free clock. Each has a planted fault that it fails on.
+- Release comparison: ``make check-release-views`` holds the LEF to release 1.1's byte for byte and compares the port arcs and the port registers' clock arrival with release 1.1's.
+- Build: ``make signoff`` builds and signs off release 1.2 alone. Release 1.1's ECO stages are gone from the head.
+
+For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.1. One idle copy draws 2.46 mW at SS as the modem sees it, standard cells and the SRAMs' Liberty power together, where release 1.1 drew 3.20 mW. The port registers take the clock 11 to 23 ps later than in release 1.1, so the modem re-balances its clock branches to them as a condition of the hand-off, and the first beat of an input and a register access to a sleeping core take one and two more core_clk cycles (integration notes, "Port budgets" and "Root clock gate").
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 from its release run r16 (run r17 rebuilt it with the same figures), release 1.2 from run r19. SRAM figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (r16)
+     - 1.2 (r19)
+   * - standard cells at idle, SS
+     - 2.431 mW (14.6% of full load)
+     - 1.684 mW (10.0%), target at most 1.70 mW
+   * - standard cells at full load, SS
+     - 16.631 mW
+     - 16.872 mW (1.4% more), target at most 2% more
+   * - one report per slot, SS
+     - 45.1% of full load
+     - 42.1%
+   * - idle and one report per slot, TT
+     - 6.7%, 40.0%
+     - 2.1%, 37.0%
+   * - idle power by kind, SS
+     - 0.589 mW internal, 0.306 switching, 1.536 leakage
+     - 0.131 mW internal, 0.041 switching, 1.512 leakage
+   * - SRAMs' Liberty power at idle
+     - 0.773 mW, all leakage
+     - 0.773 mW, all leakage
+   * - one idle copy as the modem sees it, SS
+     - 3.20 mW
+     - 2.46 mW
+   * - report time
+     - 47,373 cycles
+     - 47,373 cycles, target at most 49,000
+   * - SLVT share
+     - 6.55% (7,754 cells)
+     - 6.81% (7,954 cells)
+   * - gated flops
+     - 99.08% (14,601 of 14,736)
+     - 99.20% (14,623 of 14,741)
+   * - mean clock arrival at the est\_ and rpt\_ port registers
+     - 254.9 and 257.9 ps at SS, 157.9 and 158.5 ps at FF
+     - 278.0 and 277.0 ps at SS, 171.1 and 169.9 ps at FF
+   * - static drop at SS
+     - 1.04%
+     - 1.05%
+   * - synthesized cells and registers
+     - 99,377 and 14,736 (1.0's netlist, 11 cells added by the ECO)
+     - 99,112 and 14,741
+   * - LEF
+     - release 1.0's byte for byte
+     - release 1.1's byte for byte
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+- The port registers' mean clock arrival moved by 19 to 23 ps at SS and 11 to 13 ps at FF, beyond the clock tree's aim of 10 ps. The root gate adds its own delay on top of the tree of release 1.1, and the specification keeps it after the root buffer. The modem's re-balance of its clock branches is a condition of the hand-off, and the integration notes give every moved arc by group with the modem's margins.
+- rpt_ready's setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, outside the view comparison's 2 ps (signoff/pending). The models are the pessimistic side, and the cause is not found.
+- Leakage at idle fell by 0.024 mW, against the plan's aim of 0.15 mW. Clock gates are off SLVT, and four RTL changes at the paths that keep most SLVT cells were tried and measured but not taken (run r18), since the flow's scatter between layouts hides their gain.
+- The SRAM gates' enables have 20.0 ps of setup slack at SS at the least (Gram store), where release 1.1 had 70.4 ps, since the tree left the gates at ICGx1 and ICGx2 with a buffer after each.
+
+Building releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built and signed off from a clean checkout of commit 10dd3fc with ``make signoff SIGNOFF_ARGS=--record``, which also rebuilds and signs off release 1.0. Release 1.0 alone is built from commit ba25878 with the same command. Run r17 last rebuilt both from commit 10dd3fc, with ``make gds views`` and ``make eco-views``, and gave release 1.1's power and clock figures of run r16 again.
+
 Release 1.1
 -----------
 

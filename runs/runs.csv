@@ -15,3 +15,7 @@ r13,87b4a3d + est_ready wake-up (d1a32bc without its reset fix),3,GDS; power che
 r14,ba25878,3,release: GDS and views; SIGNOFF PASS; project checks,21.5 (sign-off),0,12.6 (sign-off FF),1 track at global route (none short),0,0,99371,24060,222.4 x 185.2,r14_release.rst
 r15,db959c8,3,ECO of 1.1: GDS and views; sign-off stopped at 4411 s with frozen failing (exceptions fixed),16.6 (flow),0,13.5 (flow FF),none (28 nets routed again),0,not run,99382 (99371 and 11 added),24065,222.4 x 185.2,r15_eco_sram_gates.rst
 r16,10dd3fc,3,release 1.1: both releases to GDS and views; SIGNOFF PASS on both; project checks on both,21.5 (sign-off),0,12.6 (sign-off FF),none (28 nets routed again),0,0,99382 (99371 and 11 added),24065,222.4 x 185.2,r16_release_1_1.rst
+r17,10dd3fc,3,release 1.1 rebuilt: GDS and views of 1.0 and 1.1; power check and idle breakdown of 1.1,16.6 (flow),0,13.5 (flow FF),none (28 nets routed again),0,not run,99382 (99371 and 11 added),24065,222.4 x 185.2,r17_release_1_1_rebuilt.rst
+r18 L1,e71ee53,3,threshold swap,11.1 (flow),0,13.5 (flow FF),,0,not run,99774,,222.4 x 185.2,r18_release_1_2_layouts.rst
+r18 L2,f142f9f,3,threshold swap; views; partial sign-off slack and electrical stopped,17.9 (flow),0,13.8 (flow FF),,0,not run,99112,,222.4 x 185.2,r18_release_1_2_layouts.rst
+r18 L3,3706a84,3,GDS and views; sign-off slack and electrical; project checks,19.1 (flow),0,13.4 (flow FF),5 tracks at global route (none short),0,not run,99112,23921,222.4 x 185.2,r18_release_1_2_layouts.rst
