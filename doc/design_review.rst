@@ -174,7 +174,7 @@ The plan was read against the requirements in three passes before design work st
      - high
      - The leaf buffer copies stay, and each gate stands between its copy and the macro's clock pin, sized to ICGx8DC in the layout (36 ps and 43 ps of delay and slew at SS into 25 fF). The RTL keeps the wrapper's ICGx2, since equivalence takes a gate's size as the same function. No SRAM input pin was under 28 ps of hold at FF in the first placement, so no hold repair was needed.
      - The SRAM clock report of the first placement and of the routed ECO (run r15), sign-off's clocks, electrical and slack checks.
-     - closed: macro clock slew at most 37.2 ps at SS, insertion 12 to 16 ps later at FF, worst SRAM input hold 23.6 ps at FF (run r15)
+     - closed: macro clock slew at most 37.2 ps at SS, insertion 12 to 16 ps later at FF, worst SRAM input hold 23.6 ps at FF (run r15). In release 1.2 the clock tree stage places each gate at its pin, and the tree puts a BUFx16f or BUFx24 after it: slew at most 23.0 ps at SS, worst SRAM input hold 32.1 ps at FF (release run r19, ``make sram-clock-report``)
    * - E2
      - The [frozen] exceptions left out removed and resized cells. Putting the gate where clkbuf_sram_N stands removes six start cells, and placement and clock_tree fail on a removed or changed cell.
      - medium
@@ -210,16 +210,16 @@ The plan was read against the requirements in three passes before design work st
      - medium
      - The stage sizes each SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that the gate is a sink of the register tree and drives only its pin.
      - The SRAM gate checker over the ten bench runs (``make check-sram-gates``), the SRAM clock report (``make sram-clock-report``), and sign-off's clocks and electrical checks.
-     - open: figures of the release run to follow
+     - closed: every macro is clocked through its gate, the ten runs pass the SRAM gate checker and fail it with the gates held open (fault sram_gate_open), macro clock slew at most 23.0 ps at SS, and the gates' enables have at least 20.0 ps of setup at SS and 136.6 ps of hold at FF (release run r19). The tree left the gates at ICGx1 and ICGx2 with a buffer after each
    * - P3
      - cfg_clk has no gates, so its whole tree is among the 74 buffers ahead of the first gates, and 101 of the 133 ungated flops are cfg_clk's. About 0.6 mW of the root gate's 0.76 mW can go, which leaves about 1.8 mW at idle. Both factor loops are at 7 of 7 cycles, and a stage on a once-per-hypothesis path costs about 900 report cycles.
      - medium
      - The root gate is budgeted at 0.6 mW and leakage at 0.15 mW or more. Clock gates are kept off SLVT in every stage, and the paths that keep most SLVT cells after the threshold swap are taken in the RTL, with stages only off the latency-bound chains. The report-time target is 49,000 cycles.
      - The idle power breakdown before and after, by class and threshold, and the threshold swap's SLVT report by unit and path group.
-     - open: figures of the release run to follow
+     - open: idle standard-cell power 1.684 mW at SS against the target of 1.70 mW, met, with internal and switching power down from 0.895 to 0.172 mW. Leakage fell by 0.024 mW against the aim of 0.15 mW. Four RTL changes at the largest SLVT groups were measured and not taken (runs r17 to r19)
    * - P4
      - The root gate adds a gate delay to every port register's clock, and the tree builder adds a leaf buffer ahead of the gate and a root buffer behind it. The modem clocks its side at the mean arrival of release 1.1 (253.8 ps at SS and 157.0 ps at FF), so its hold margins at FF shrink and its output budgets lose time, while the block's own port checks still pass.
      - medium
      - The clock tree stage feeds the root gate from the root buffer and lets it drive the first level of its tree, and the always-on branch gives up the balancing buffers that it no longer needs. The release compares its port arcs and the port registers' mean arrival with release 1.1's, and the integration notes give every arc that moved by more than 2 ps. A move of more than 10 ps makes the re-balance of the modem's clock branches a condition of the hand-off.
      - ``make check-release-views`` against release 1.1's views, and the integration notes' table of moved arcs.
-     - open: figures of the release run to follow
+     - open: the clock tree stage took 35 ps off every gated register, but the mean arrival at the est\_ and rpt\_ port registers is still 23.1 and 19.1 ps later at SS and 13.2 and 11.4 ps later at FF than in release 1.1, and 2,186 arcs moved by more than 2 ps (release run r19). The re-balance of the modem's clock branches is a condition of the hand-off
