@@ -528,7 +528,7 @@ Port budgets count from the mean clock arrival at the registers. An estimator in
 
 Every crossing between the clocks is a level through a two-stage synchronizer, or a held bus qualified by one, and is constrained as a maximum delay of one core_clk period without clock latency. Hold is uncertain by 8 ps on both clocks, and hold is timed at FF as well as SS.
 
-Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. The estimator pins are captured through a gate that opens while est_ready is high. While no input is in progress est_ready waits for est_valid, read through a register of its own, so the capture register stands still while the block is idle and every est\_ pin still ends at a register. Of 14,736 registers at 3 lanes, all but about 100 in the cfg_clk side of the register port and the est_ready path are behind a gate.
+Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. The estimator pins are captured through a gate that opens while est_ready is high. While no input is in progress est_ready waits for est_valid, read through a register of its own, so the capture register stands still while the block is idle and every est\_ pin still ends at a register. Of 14,741 registers at 3 lanes, all but 118 are behind a gate: the cfg_clk side of the register port and the always-on registers of the root gate (release run r19).
 
 Root clock gate
 ---------------
