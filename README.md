@@ -34,7 +34,7 @@ Every figure below comes from run r19, `make signoff SIGNOFF_ARGS=--record` in a
 | scan | full scan, shift at 100 MHz | 16 chains, 14,741 flops, every chain flushed | scan-check, sign-off slack |
 | port arcs against 1.1 | arcs moved by more than 2 ps listed; mean port-register arrival within 10 ps, else re-balance stated | 2,186 arcs moved, listed by group in the integration notes; mean arrival +23.1 ps (est\_) and +19.1 ps (rpt\_) at SS, +13.2 and +11.4 ps at FF, so the modem's re-balance is a condition of the hand-off | check-release-views |
 | views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc within 1 ps but rpt_ready's, 2.6 to 9.7 ps pessimistic (**not met**, see Status) | check-views |
-| equivalence | the netlist equals the RTL | proved (119 s) | equivalence, sign-off equiv and rtl |
+| equivalence | the netlist equals the RTL | proved by the equivalence checker (119 s); sign-off's equiv passes, and its rtl check passes with 1,505 of 45,040 compare points resting on random cycles | equivalence, sign-off equiv and rtl |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r19 |
 
 Power, the static drop, the timing of paths through the SRAMs and the SRAM clock arrivals rest on the SRAMs' typical-only views, and the drop also on the requirements' estimated SRAM power, so those figures are estimates.
