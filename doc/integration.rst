@@ -75,7 +75,7 @@ The models hold the 5% on-chip variation of the constraints inside their setup a
 
 The model comparison times the routed netlist with its parasitics and the functional constraints at one corner. From the worst paths it takes each port's setup and hold time and its early and late clock-to-output, counted from the first cell that the port drives, since the driving cell belongs to the level above. It reads the model's tables at the slews and load that the port sees, scales the clock-to-output tables by the cell derate of the constraints, and fails on a port or arc that either side lacks or on a difference beyond the tolerance given in the comparison script. Clocks and resets have no such arcs and are left out.
 
-On the views of release run r19 the model comparison fails on rpt_ready alone, an open item of this release. Its setup and hold arcs lie 2.6 to 9.7 ps above the block's own figures, on four arcs at SS and three at FF, against the tolerance of 2 ps. The models are the pessimistic side, so a check of the level above against them loses up to 9.7 ps on rpt_ready and gains nothing. Every other arc of both models is within 2 ps of the block.
+On the views of release run r19 the model comparison fails on rpt_ready alone, an open item of this release. Its setup and hold arcs lie 2.6 to 9.7 ps above the block's own figures, on four arcs at SS and three at FF, against the tolerance of 2 ps. The models are the pessimistic side, so a check of the level above against them loses up to 9.7 ps on rpt_ready and gains nothing. Every other arc of both models is within 2 ps of the block. The difference is one cell: the layout tool's timer, which writes the models, gives the AO332x1 RVT cell at the end of rpt_ready's worst path 76.5 ps at SS, where OpenSTA and sign-off's timer give 66.7 ps at the same slew and load.
 
 .. list-table:: rpt_ready in the timing models against the block, ps (release run r19)
    :header-rows: 1

@@ -76,7 +76,7 @@ Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
 - The port registers' mean clock arrival moved by 19 to 23 ps at SS and 11 to 13 ps at FF, beyond the clock tree's aim of 10 ps. The root gate adds its own delay on top of the tree of release 1.1, and the specification keeps it after the root buffer. The modem's re-balance of its clock branches is a condition of the hand-off, and the integration notes give every moved arc by group with the modem's margins.
-- rpt_ready's setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, outside the view comparison's 2 ps (signoff/pending). The models are the pessimistic side, and the cause is not found.
+- rpt_ready's setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, outside the view comparison's 2 ps (signoff/pending). The models are the pessimistic side. The layout tool's timer, which writes the models, gives the RVT AO332x1 cell at the end of rpt_ready's worst path 76.5 ps at SS where OpenSTA and OpenROAD, sign-off's timer, give 66.7 ps at the same slew and load.
 - Leakage at idle fell by 0.024 mW, against the plan's aim of 0.15 mW. Clock gates are off SLVT, and four RTL changes at the paths that keep most SLVT cells were tried and measured but not taken (run r18), since the flow's scatter between layouts hides their gain.
 - The SRAM gates' enables have 20.0 ps of setup slack at SS at the least (Gram store), where release 1.1 had 70.4 ps, since the tree left the gates at ICGx1 and ICGx2 with a buffer after each.
 

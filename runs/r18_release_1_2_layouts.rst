@@ -93,3 +93,5 @@ What ran on L3
    FAIL: ss: 4 port arcs missing or outside 2.0 ps
 
 The FF model misses on three of the same arcs by 2.6 to 4.9 ps. Every other port arc lies within 1 ps of the block. Taking the largest figure over all 67 registers that rpt_ready reaches, in place of the register with the least slack, left the block's figures as they were, so the cause is not the choice of register. The models are the pessimistic side for both setup and hold. The miss stands in signoff/pending.
+
+After the release run we timed rpt_ready's worst path to u_back.u_formatter.rpt_data[56] in three timers on the same database. OpenSTA (the view comparison's timer) and OpenROAD (sign-off's) give the last cell, _159212_ (AO332x1_ASAP7_75t_R), 66.67 ps at an input slew of 35.1 ps and 1.01 fF, and the layout tool's own timer, which writes the timing models, gives it 76.51 ps at the same slew and load. Its figure for the arc, 44.21 ps, equals the model's 44.04 ps. Every other cell of the path agrees within 0.2 ps.

@@ -52,7 +52,7 @@ Closed:
 - The specification, the interface specification, the integration notes, the design review record (P1 to P4) and the release notes for 1.2 (doc/).
 
 Open:
-- The view comparison fails on rpt_ready: its setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, pessimistic for the modem, cause not found (signoff/pending).
+- The view comparison fails on rpt_ready: its setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, pessimistic for the modem (signoff/pending). The layout tool's timer, which writes the models, gives the RVT AO332x1 cell at the end of rpt_ready's worst path 76.5 ps at SS where OpenSTA and OpenROAD, sign-off's timer, give 66.7 ps at the same slew and load, so the models carry the layout tool's delay. Writing the models with a timer that agrees with sign-off's is the fix to try, and a new release run with it.
 - The port registers take the clock 19 to 23 ps later at SS and 11 to 13 ps later at FF than in release 1.1, beyond the tree's aim of 10 ps, because the root gate stands after the root buffer on top of 1.1's tree. The modem's re-balance of its clock branches is a condition of the hand-off, with every moved arc given by group in the integration notes (design review P4).
 - Leakage fell by 0.024 mW against the plan's aim of 0.15 mW (P3). RTL changes at the largest SLVT groups were measured and not taken, since the flow's scatter hides their gain (run r18). The idle target is met with 0.016 mW of margin.
 - The SRAM gates' enables have 20.0 ps of setup slack at SS at the least, since the tree left the gates at ICGx1 and ICGx2 with a buffer after each.
