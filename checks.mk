@@ -81,16 +81,27 @@ equivalence: $(EQUIVALENCE_HINT_SYNTH) $(EQUIVALENCE_NETLIST)
 	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
 
 # CI
-# Every target runs, also after a failure, so that one run shows all that fails.
-CI_TARGETS = ci-model ci-units ci-reset ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+# Every target runs, also after a failure, so that one run shows all that fails. Sign-off's function
+# checks, the longest, run beside the rest in a log of their own, which is printed once they end.
+CI_TARGETS = ci-model ci-units ci-reset ci-flow ci-equivalence ci-early ci-floorplan
+CI_BACKGROUND = ci-signoff
+CI_BACKGROUND_LOG = build/ci_signoff.log
+CI_SIGNOFF_JOBS ?= 6
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(dir $(CI_BACKGROUND_LOG)); \
+	$(MAKE) --no-print-directory $(CI_BACKGROUND) > $(CI_BACKGROUND_LOG) 2>&1 & background=$$!; \
+	passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
 	    echo "=== $$target"; \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$target failed"; fi; \
 	done; \
+	echo "=== $(CI_BACKGROUND) (run beside the others)"; \
+	if wait $$background; then status=0; else status=1; fi; \
+	cat $(CI_BACKGROUND_LOG); \
+	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "=== $(CI_BACKGROUND) failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -117,7 +128,7 @@ ci-units:
 ci-reset: reset-check
 
 ci-signoff:
-	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j 8
+	signoff run signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci -j $(CI_SIGNOFF_JOBS)
 
 ci-flow:
 	$(MAKE) place
