@@ -18,6 +18,10 @@ LAYOUT_RUN = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log
 ROUTE_THREADS ?= 8
 ROUTE_RUN = $(LAYOUT) -exit -no_splash -threads $(ROUTE_THREADS) -log
 
+# TIMING MODELS
+# The layout tool's settings for the session that writes each Liberty model.
+MODEL_HOOK = tools/timing_model_hook.tcl
+
 # SIMULATION AND EQUIVALENCE
 SIM_RUN = $(SIMULATOR) sim
 EQUIV_RUN = $(EQUIVALENCE) --config
