@@ -184,11 +184,11 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/$(DESIGN).lef.key
 # One session for each corner, so that neither model takes the other's delays.
 .PRECIOUS: $(BUILD)/$(DESIGN)_%.lib.key
 $(BUILD)/$(DESIGN)_%.lib.key: $(BUILD)/$(VIEW_STAGE).spef FORCE
-	$(call content_key,$(BUILD)/$(VIEW_STAGE).odb $< flow/timing_model.tcl $(LATE_SCRIPTS) constraints/func.sdc,$*)
+	$(call content_key,$(BUILD)/$(VIEW_STAGE).odb $< flow/timing_model.tcl $(MODEL_HOOK) $(LATE_SCRIPTS) constraints/func.sdc,$*)
 
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/$(DESIGN)_%.lib.key
 	@mkdir -p $(BUILD)/logs
-	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODEL_CORNER=$* \
+	env SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODEL_CORNER=$* MODEL_HOOK=$(MODEL_HOOK) \
 	    $(LAYOUT_RUN) $(BUILD)/logs/8_model_$*.log flow/timing_model.tcl
 
 # The constraints of each mode as read on the routed block, for integration.

@@ -15,6 +15,13 @@ set target [open $model_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $target
 
+# TIMER SETTINGS
+# The make include may name a script with the layout tool's own settings for this session, so that
+# the model times the cells as sign-off's timer does.
+if {[info exists ::env(MODEL_HOOK)] && $::env(MODEL_HOOK) ne ""} {
+    source $::env(MODEL_HOOK)
+}
+
 set ::clock_tree_built 1
 read_sdc $model_sdc
 read_spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
