@@ -75,35 +75,45 @@ The models hold the 5% on-chip variation of the constraints inside their setup a
 
 The model comparison times the routed netlist with its parasitics and the functional constraints at one corner. From the worst paths it takes each port's setup and hold time and its early and late clock-to-output, counted from the first cell that the port drives, since the driving cell belongs to the level above. It reads the model's tables at the slews and load that the port sees, scales the clock-to-output tables by the cell derate of the constraints, and fails on a port or arc that either side lacks or on a difference beyond the tolerance given in the comparison script. Clocks and resets have no such arcs and are left out.
 
-On the views of release run r19 the model comparison fails on rpt_ready alone, an open item of this release. Its setup and hold arcs lie 2.6 to 9.7 ps above the block's own figures, on four arcs at SS and three at FF, against the tolerance of 2 ps. The models are the pessimistic side, so a check of the level above against them loses up to 9.7 ps on rpt_ready and gains nothing. Every other arc of both models is within 2 ps of the block. The difference is one cell: the layout tool's timer, which writes the models, gives the AO332x1 RVT cell at the end of rpt_ready's worst path 76.5 ps at SS, where OpenSTA and sign-off's timer give 66.7 ps at the same slew and load.
+On the views of release run r20 the model comparison passes at both corners: every port arc of each model lies within 2 ps of the block, within 1.0 ps at SS and 0.91 ps at FF. The models of release run r19, written from the same database, failed on rpt_ready alone, whose setup and hold arcs lay 2.6 to 9.7 ps above the block's figures (pessimistic for the modem). The layout tool's timer by default times the inputs of a gate that carry one signal as switching together, and adds a delay to every arc of such a gate; sign-off's timer times them one by one. rpt_ready's worst path ends in an AO332x1 whose B2 and B3 share one net and A2 and A3 another, and that added 9.4 ps, 9.8 ps with the derate, to its falling arc from B1 at SS. Since r20 the session that writes each model times such inputs one by one, as sign-off does. Against r19's models, r20's move rpt_ready's setup and hold arcs by up to 9.9 ps at SS and 5.1 ps at FF, core_clk's minimum_period by 0.8 ps at SS and 3.2 ps at FF, cfg_clk's by 1.4 ps and 0.6 ps, and no other table by more than 0.8 ps.
 
-.. list-table:: rpt_ready in the timing models against the block, ps (release run r19)
+.. list-table:: rpt_ready in the timing models against the block, ps
    :header-rows: 1
 
    * - arc
-     - SS, model
+     - SS, r19 model
+     - SS, r20 model
      - SS, block
-     - FF, model
+     - FF, r19 model
+     - FF, r20 model
      - FF, block
    * - setup, rise
      - 18.81
+     - 13.28
      - 13.44
      - -12.66
+     - -15.45
      - -15.24
    * - setup, fall
      - 44.04
+     - 34.15
      - 34.32
      - -4.00
+     - -9.10
      - -8.91
    * - hold, rise
      - 164.61
+     - 159.62
      - 159.30
      - within 2 ps
-     - within 2 ps
+     - 109.57
+     - 109.19
    * - hold, fall
      - 157.34
+     - 151.93
      - 151.63
      - 110.64
+     - 108.28
      - 107.90
 
 ``make check-release-views`` holds release 1.2's LEF to release 1.1's, which it must equal byte for byte. It times the port arcs of the block at both corners as the model comparison does, compares them with release 1.1's, and writes every arc that moved by more than 2 ps to build/csi_engine/views_check/moved_arcs.txt (see Port budgets). It also compares the port registers' mean clock arrival with release 1.1's against an aim of 10 ps. On release run r19 the LEF is equal, 2,186 of the 2,328 port arcs of the two corners moved by more than 2 ps, and every core_clk port group missed the aim. The check reads no clock-tree or pulse-width arc. At 20 ps input transition these arcs of core_clk move as follows:
@@ -113,9 +123,9 @@ On the views of release run r19 the model comparison fails on rpt_ready alone, a
 
    * - arc
      - SS, 1.1 (r16)
-     - SS, 1.2 (r19)
+     - SS, 1.2 (r20)
      - FF, 1.1 (r16)
-     - FF, 1.2 (r19)
+     - FF, 1.2 (r20)
    * - min_clock_tree_path, rise
      - 217.8
      - 252.1
@@ -148,18 +158,18 @@ On the views of release run r19 the model comparison fails on rpt_ready alone, a
      - 81.8
    * - minimum_period
      - 924.4
-     - 921.9
+     - 921.1
      - 539.9
-     - 545.1
+     - 541.9
 
-The min arc moves with the root gate, which every gated register's clock now passes. The max arc falls, since the gated SRAM clock pins are no longer the latest clock sinks (see Clocks). cfg_clk's tree arcs move by 1.7 ps at the most. Its min_pulse_width for the high pulse grows from 59.2 to 95.9 ps at SS and from 29.7 to 46.0 ps at FF, far inside the 2 ns high phase, and its minimum_period from 763.0 to 776.5 ps at SS. The models' area falls from 23,777.8 to 23,634.6 um2.
+The min arc moves with the root gate, which every gated register's clock now passes. The max arc falls, since the gated SRAM clock pins are no longer the latest clock sinks (see Clocks). cfg_clk's tree arcs move by 1.7 ps at the most. Its min_pulse_width for the high pulse grows from 59.2 to 95.9 ps at SS and from 29.7 to 46.0 ps at FF, far inside the 2 ns high phase, and its minimum_period from 763.0 to 775.2 ps at SS. The models' area falls from 23,777.8 to 23,634.6 um2.
 
 The abstract comparison (scripts/abstract_check.py) holds the die size, every pin's name, direction, use, layer, edge and shapes, and the supply pins on M9 alone to the routed DEF. On each of M1 to M4 it takes the square from the DEF's routing blockage at the south-east corner and fails if the LEF obstructs any of it or leaves any of the rest of the die open. It does not compare the device layers or M5 to M9. On the views of release run r19 it passes.
 
 Figures of this database
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We measured the figures of release 1.2 on the routed database of release run r19 in build/csi_engine/, which was built from the RTL of commit eb9d38c, and marked each with the run's name. Release 1.1's figures, in the comparisons, are those of its release run r16, built from commit 10dd3fc. Where we read them again from a database, we read the rebuild of r16 from commit 10dd3fc (run r17), which reproduced its figures. Figures marked r14 come from release 1.0's routed database, which r16 rebuilt byte for byte ahead of its ECO.
+We measured the figures of release 1.2 on the routed database of release run r19 in build/csi_engine/, which was built from the RTL of commit eb9d38c, and marked each with the run's name. Release 1.2 is signed off by release run r20 on commit 9d40bd0, which rebuilt that database byte for byte (8_vt.def with the SHA-256 24b2c289d4af50e89a4e8edd16d9e28819b0c46026d93be20cd56ea36097bbff in both) and wrote every view again. Its netlist, SPEF, LEF and SDC views equal r19's, and only the timing models differ (see Views), so the figures marked r19 are those of r20. Release 1.1's figures, in the comparisons, are those of its release run r16, built from commit 10dd3fc. Where we read them again from a database, we read the rebuild of r16 from commit 10dd3fc (run r17), which reproduced its figures. Figures marked r14 come from release 1.0's routed database, which r16 rebuilt byte for byte ahead of its ECO.
 
 Pin map
 -------

@@ -4,7 +4,7 @@ csi_engine release notes
 Release 1.2
 -----------
 
-Release 1.2 takes the idle power of each copy down at its causes, by a new RTL and a new layout in the outline of release 1.1. It is the database of commit eb9d38c, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r19, beside the locked files. Its figures stand in the README's table and in the run record of r19.
+Release 1.2 takes the idle power of each copy down at its causes, by a new RTL and a new layout in the outline of release 1.1. It is the database of commit 9d40bd0, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r20, beside the locked files. Run r20 rebuilt the database of the first release run of 1.2, run r19 on commit eb9d38c, byte for byte, and wrote its timing models anew, after r19's failed the view comparison on rpt_ready. Its figures stand in the README's table and in the run records of r19 and r20.
 
 What changed
 ~~~~~~~~~~~~
@@ -15,13 +15,14 @@ What changed
 - Verification: a root gate checker and an SRAM gate checker bound into the clock-gate cell, an idle bench with register accesses, inputs, resets and scan_en while the core sleeps, and the report gate checker counted on the free clock. Each has a planted fault that it fails on.
 - Release comparison: ``make check-release-views`` holds the LEF to release 1.1's byte for byte and compares the port arcs and the port registers' clock arrival with release 1.1's.
 - Build: ``make signoff`` builds and signs off release 1.2 alone. Release 1.1's ECO stages are gone from the head.
+- Views: the session that writes each timing model times the inputs of a gate that carry one signal one by one, as sign-off's timer does, where the layout tool's default times them as switching together. rpt_ready's setup and hold arcs move by up to 9.9 ps and now lie within 2 ps of the block, like every other arc (run r20).
 
 For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.1. One idle copy draws 2.46 mW at SS as the modem sees it, standard cells and the SRAMs' Liberty power together, where release 1.1 drew 3.20 mW. The port registers take the clock 11 to 23 ps later than in release 1.1, so the modem re-balances its clock branches to them as a condition of the hand-off, and the first beat of an input and a register access to a sleeping core take one and two more core_clk cycles (integration notes, "Port budgets" and "Root clock gate").
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 from its release run r16 (run r17 rebuilt it with the same figures), release 1.2 from run r19. SRAM figures rest on the macros' typical-only views and are estimates.
+Release 1.1 from its release run r16 (run r17 rebuilt it with the same figures), release 1.2 from run r19, whose database run r20 rebuilt byte for byte with the same figures. SRAM figures rest on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +76,8 @@ Release 1.1 from its release run r16 (run r17 rebuilt it with the same figures),
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- The port registers' mean clock arrival moved by 19 to 23 ps at SS and 11 to 13 ps at FF, beyond the clock tree's aim of 10 ps. The root gate adds its own delay on top of the tree of release 1.1, and the specification keeps it after the root buffer. The modem's re-balance of its clock branches is a condition of the hand-off, and the integration notes give every moved arc by group with the modem's margins.
-- rpt_ready's setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, outside the view comparison's 2 ps (signoff/pending). The models are the pessimistic side. The layout tool's timer, which writes the models, gives the RVT AO332x1 cell at the end of rpt_ready's worst path 76.5 ps at SS where OpenSTA and OpenROAD, sign-off's timer, give 66.7 ps at the same slew and load.
-- Leakage at idle fell by 0.024 mW, against the plan's aim of 0.15 mW. Clock gates are off SLVT, and four RTL changes at the paths that keep most SLVT cells were tried and measured but not taken (run r18), since the flow's scatter between layouts hides their gain.
+- The port registers' mean clock arrival moved by 19 to 23 ps at SS and 11 to 13 ps at FF, beyond the clock tree's aim of 10 ps. The root gate adds its own delay on top of the tree of release 1.1, and the specification keeps it after the root buffer. The modem's re-balance of its clock branches is a condition of the hand-off, and the integration notes give every moved arc by group with the modem's margins. It stands in the pending list.
+- Leakage at idle fell by 0.024 mW, against the plan's aim of 0.15 mW. Clock gates are off SLVT, and four RTL changes at the paths that keep most SLVT cells were tried and measured but not taken (run r18), since the flow's scatter between layouts hides their gain. It stands in the pending list.
 - The SRAM gates' enables have 20.0 ps of setup slack at SS at the least (Gram store), where release 1.1 had 70.4 ps, since the tree left the gates at ICGx1 and ICGx2 with a buffer after each.
 
 Building releases 1.0 and 1.1
