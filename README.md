@@ -4,13 +4,13 @@ csi_engine is the interference-aware rank and CQI engine of the Currawong-CSI 5G
 
 Release 1.2 is the current release. A root clock gate by the core_clk pin stops the whole core tree while the engine is idle, with a small always-on set that wakes it, and the SRAM clock gates of release 1.1 are now in the RTL. It is a new synthesis and layout in the same outline, with the same pins and the LEF of release 1.1 byte for byte. One copy's standard cells draw 1.684 mW at idle at SS, where release 1.1 drew 2.431 mW.
 
-![routed csi_engine, release 1.2, run r19](doc/images/csi_engine_routed.png)
+![routed csi_engine, release 1.2, the database of runs r19 and r20](doc/images/csi_engine_routed.png)
 
 ## Targets and results
 
-Every figure below comes from run r19, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit eb9d38c beside the locked files (runs/r19_release_1_2.rst, excerpt in signoff/excerpts/r19_release_run.txt). That run read SIGNOFF PASS with 29 checks, its lock check passing beside the locked files, and every project check that `make signoff` runs passed but the view comparison, which fails on rpt_ready's model arcs (see Status). The figures of releases 1.0 and 1.1 are in doc/release_notes.rst.
+Every figure below comes from run r20, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 9d40bd0 beside the locked files (runs/r20_release_1_2.rst, excerpt in signoff/excerpts/r20_release_run.txt). That run read SIGNOFF PASS with 29 checks, its lock check passing beside the locked files, and every project check that `make signoff` runs passed. It rebuilt the database of the first release run of 1.2, r19 on commit eb9d38c, byte for byte, and wrote its timing models anew. The figures of releases 1.0 and 1.1 are in doc/release_notes.rst.
 
-| target (specification) | limit | release 1.2, r19 | checked by |
+| target (specification) | limit | release 1.2, r20 | checked by |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps, 28 ps uncertainty (cfg_clk 4.0 ns, 120 ps) | +22.3 ps functional, +742.0 ps scan shift | sign-off slack |
 | hold at FF and SS | 8 ps uncertainty | +12.7 ps at FF, +35.0 ps at SS | sign-off slack |
@@ -33,35 +33,37 @@ Every figure below comes from run r19, `make signoff SIGNOFF_ARGS=--record` in a
 | DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule (the deck ran on 88 of 437 windows); LVS passes, with the GDS's metal traced to the cells' pins, since the kit has no device-level deck | sign-off drc, lvs |
 | scan | full scan, shift at 100 MHz | 16 chains, 14,741 flops, every chain flushed | scan-check, sign-off slack |
 | port arcs against 1.1 | arcs moved by more than 2 ps listed; mean port-register arrival within 10 ps, else re-balance stated | 2,186 arcs moved, listed by group in the integration notes; mean arrival +23.1 ps (est\_) and +19.1 ps (rpt\_) at SS, +13.2 and +11.4 ps at FF, so the modem's re-balance is a condition of the hand-off | check-release-views |
-| views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc within 1 ps but rpt_ready's, 2.6 to 9.7 ps pessimistic (**not met**, see Status) | check-views |
-| equivalence | the netlist equals the RTL | proved by the equivalence checker (119 s); sign-off's equiv passes, and its rtl check passes with 1,505 of 45,040 compare points resting on random cycles | equivalence, sign-off equiv and rtl |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r19 |
+| views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc of both models within 1.0 ps at SS and 0.91 ps at FF (r19's models missed by up to 9.7 ps on rpt_ready, see Status) | check-views |
+| equivalence | the netlist equals the RTL | proved by the equivalence checker (124 s); sign-off's equiv passes, and its rtl check passes with 1,505 of 45,040 compare points resting on random cycles | equivalence, sign-off equiv and rtl |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r20 |
 
 Power, the static drop, the timing of paths through the SRAMs and the SRAM clock arrivals rest on the SRAMs' typical-only views, and the drop also on the requirements' estimated SRAM power, so those figures are estimates.
 
 ## Status
 
-Signed off: run r19 read SIGNOFF PASS on commit eb9d38c for release 1.2, with lock passing beside the locked files. In the same run scan shift, the four-state reset check on the RTL and the netlists, equivalence, the target checks, the release comparison with 1.1, the report gate, root gate and SRAM gate checks and the idle bench passed. The view comparison failed on rpt_ready alone, so `make signoff` ended with exit 1.
+Signed off: run r20 read SIGNOFF PASS on commit 9d40bd0 for release 1.2, with lock passing beside the locked files, and every project check of the release passed in the same run: scan shift, the four-state reset check on the RTL and the netlists, equivalence, the target checks, the view comparison, the release comparison with 1.1, the report gate, root gate and SRAM gate checks and the idle bench. `make signoff` ended with exit 0.
 
-Later commits change the documents, the run records, the excerpt, the wording of the pending list, the unit benches of the front end and the register file (which give the new free-running clock input the bench clock, runs/r19_release_1_2.rst), and the SRAM clock report.
+The first release run of 1.2, r19 on commit eb9d38c, read SIGNOFF PASS on the same database but failed the view comparison on rpt_ready's model arcs. The cause was the layout tool's timer, which by default times a gate's inputs that carry one signal as switching together, where sign-off's timer times them one by one; the models are now written the second way (tools/README.rst, "Known differences").
+
+Commits after 9d40bd0 change only the documents, the run records, the excerpt and the table of runs.
 
 Closed:
 - Release 1.2: the root clock gate with its always-on wake logic, and the SRAM clock gates in the RTL (design review P1, P2). Idle standard-cell power falls from 2.431 to 1.684 mW at SS, within the 1.70 mW target, and full load rises by 1.4%, within 2%.
 - The clock tree stage places the root gate by the pin and the SRAM gates at their pins, feeds the root gate from the root buffer, and keeps clock gates off SLVT. The floorplan draws the pins of release 1.1, and the LEF is 1.1's byte for byte.
 - The tests of the change, outside the locked testbench: the root and SRAM gate checkers and the idle bench as extra benches of sign-off, each failing on its planted fault (root_enable_stuck, sram_gate_open, root_wake_no_startup), and the report gate checker counted on the free clock.
+- The view comparison: both timing models lie within 2 ps of the block on every port arc, rpt_ready's included (run r20).
 - The specification, the interface specification, the integration notes, the design review record (P1 to P4) and the release notes for 1.2 (doc/).
 
 Open:
-- The view comparison fails on rpt_ready: its setup and hold arcs in the SS and FF models lie 2.6 to 9.7 ps above the block's own figures, pessimistic for the modem (signoff/pending). The layout tool's timer, which writes the models, gives the RVT AO332x1 cell at the end of rpt_ready's worst path 76.5 ps at SS where OpenSTA and OpenROAD, sign-off's timer, give 66.7 ps at the same slew and load, so the models carry the layout tool's delay. Writing the models with a timer that agrees with sign-off's is the fix to try, and a new release run with it.
-- The port registers take the clock 19 to 23 ps later at SS and 11 to 13 ps later at FF than in release 1.1, beyond the tree's aim of 10 ps, because the root gate stands after the root buffer on top of 1.1's tree. The modem's re-balance of its clock branches is a condition of the hand-off, with every moved arc given by group in the integration notes (design review P4).
-- Leakage fell by 0.024 mW against the plan's aim of 0.15 mW (P3). RTL changes at the largest SLVT groups were measured and not taken, since the flow's scatter hides their gain (run r18). The idle target is met with 0.016 mW of margin.
+- The port registers take the clock 19 to 23 ps later at SS and 11 to 13 ps later at FF than in release 1.1, beyond the tree's aim of 10 ps, because the root gate stands after the root buffer on top of 1.1's tree. The modem's re-balance of its clock branches is a condition of the hand-off, with every moved arc given by group in the integration notes (design review P4). It stands in signoff/pending.
+- Leakage fell by 0.024 mW against the plan's aim of 0.15 mW (P3). RTL changes at the largest SLVT groups were measured and not taken, since the flow's scatter hides their gain (run r18). The idle target is met with 0.016 mW of margin. It stands in signoff/pending.
 - The SRAM gates' enables have 20.0 ps of setup slack at SS at the least, since the tree left the gates at ICGx1 and ICGx2 with a buffer after each.
 - Mutant survivors 19, 22 and 23 stand in arithmetic and dispatch logic that release 1.2 did not change.
 - The block has about twice the planned 52,000 cells (R19), within the locked limit of 200,000. Accuracy limits of the arithmetic stand in the specification (R17, R21).
 
 ## Releases
 
-Release 1.2 (this README) is the database of commit eb9d38c, judged by run r19. Release 1.1 is the ECO database of commit 10dd3fc (run r16) and release 1.0 the database of commit ba25878 (run r14). A clean checkout of commit 10dd3fc builds both with `make signoff SIGNOFF_ARGS=--record`, or their views alone with `make gds views` and `make eco-views`, which run r17 did again for this release. doc/release_notes.rst gives each release's contents, limits, open items and figures. `make views` builds the 1.2 views under build/csi_engine/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes). The integration notes give each view's corner, parasitics and check.
+Release 1.2 (this README) is the database of commit 9d40bd0, judged by run r20, which is r19's database on commit eb9d38c byte for byte with new timing models. Release 1.1 is the ECO database of commit 10dd3fc (run r16) and release 1.0 the database of commit ba25878 (run r14). A clean checkout of commit 10dd3fc builds both with `make signoff SIGNOFF_ARGS=--record`, or their views alone with `make gds views` and `make eco-views`, which run r17 did again for this release. doc/release_notes.rst gives each release's contents, limits, open items and figures. `make views` builds the 1.2 views under build/csi_engine/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes). The integration notes give each view's corner, parasitics and check.
 
 ## Building
 
@@ -69,8 +71,8 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, equivalence, early sign-off and the floorplan check |
-| `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (1 hour 45 minutes in run r19, on 8 threads and four sign-off jobs) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off and the floorplan check, with sign-off's lock, design, bench, coverage and mutants checks beside them (884 s in a clean clone here) |
+| `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (2 hours 2 minutes in run r20, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make vt` | the flow by stage |
 | `make check-targets` | the project's target checks: SLVT and gating shares, factor recurrence, utilization, port skew, power |
