@@ -216,10 +216,10 @@ The plan was read against the requirements in three passes before design work st
      - medium
      - The root gate is budgeted at 0.6 mW and leakage at 0.15 mW or more. Clock gates are kept off SLVT in every stage, and the paths that keep most SLVT cells after the threshold swap are taken in the RTL, with stages only off the latency-bound chains. The report-time target is 49,000 cycles.
      - The idle power breakdown before and after, by class and threshold, and the threshold swap's SLVT report by unit and path group.
-     - open: idle standard-cell power 1.684 mW at SS against the target of 1.70 mW, met, with internal and switching power down from 0.895 to 0.172 mW. Leakage fell by 0.024 mW against the aim of 0.15 mW. Four RTL changes at the largest SLVT groups were measured and not taken (runs r17 to r19)
+     - open: idle standard-cell power 1.684 mW at SS against the target of 1.70 mW, met, with internal and switching power down from 0.895 to 0.172 mW. Leakage fell by 0.024 mW against the aim of 0.15 mW. Four RTL changes at the largest SLVT groups were measured and not taken (runs r17 to r19); release run r20 gave the same figures on the same database. The missed aim stands in the pending list.
    * - P4
      - The root gate adds a gate delay to every port register's clock, and the tree builder adds a leaf buffer ahead of the gate and a root buffer behind it. The modem clocks its side at the mean arrival of release 1.1 (253.8 ps at SS and 157.0 ps at FF), so its hold margins at FF shrink and its output budgets lose time, while the block's own port checks still pass.
      - medium
      - The clock tree stage feeds the root gate from the root buffer and lets it drive the first level of its tree, and the always-on branch gives up the balancing buffers that it no longer needs. The release compares its port arcs and the port registers' mean arrival with release 1.1's, and the integration notes give every arc that moved by more than 2 ps. A move of more than 10 ps makes the re-balance of the modem's clock branches a condition of the hand-off.
      - ``make check-release-views`` against release 1.1's views, and the integration notes' table of moved arcs.
-     - open: the clock tree stage took 35 ps off every gated register, but the mean arrival at the est\_ and rpt\_ port registers is still 23.1 and 19.1 ps later at SS and 13.2 and 11.4 ps later at FF than in release 1.1, and 2,186 arcs moved by more than 2 ps (release run r19). The re-balance of the modem's clock branches is a condition of the hand-off
+     - open: the clock tree stage took 35 ps off every gated register, but the mean arrival at the est\_ and rpt\_ port registers is still 23.1 and 19.1 ps later at SS and 13.2 and 11.4 ps later at FF than in release 1.1, and 2,186 arcs moved by more than 2 ps (release run r19). The re-balance of the modem's clock branches is a condition of the hand-off. Release run r20 gave the same figures on the same database, and the missed aim stands in the pending list.
