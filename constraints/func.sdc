@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The fast bin's period. The base bin runs the same database at 941 ps, and every port budget below
+# is an absolute delay, so this line alone changes between the bins.
+set core_period 833
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 120 [get_clocks cfg_clk]
@@ -54,13 +57,13 @@ set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                           scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max [expr {0.3 * 941}] [concat $core_scan [get_ports scan_en]]
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [concat $core_scan [get_ports scan_en]]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan [get_ports scan_en]]
 set_input_delay {*}$cfg_outside -max [expr {0.3 * 4000}] [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -max [expr {0.3 * 4000}] [get_ports scan_en] -add_delay
 set_input_delay {*}$cfg_outside -min 0 [get_ports scan_en] -add_delay
-set_output_delay {*}$core_outside -max [expr {0.3 * 941}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$cfg_outside -max [expr {0.3 * 4000}] [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
@@ -70,15 +73,15 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 # read data are sampled only once a synchronized level has moved. Each crossing is bounded by one
 # core_clk period so the held buses settle before they are qualified. Hold does not apply between
 # unrelated clocks.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # RESETS
 # Each reset port is asynchronous and enters its domain's two-stage synchronizer. The bound keeps
 # the port-to-first-stage wire within one period of that clock, and hold has no meaning there.
-set_max_delay -ignore_clock_latency 941 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
