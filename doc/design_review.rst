@@ -223,3 +223,73 @@ The plan was read against the requirements in three passes before design work st
      - The clock tree stage feeds the root gate from the root buffer and lets it drive the first level of its tree, and the always-on branch gives up the balancing buffers that it no longer needs. The release compares its port arcs and the port registers' mean arrival with release 1.1's, and the integration notes give every arc that moved by more than 2 ps. A move of more than 10 ps makes the re-balance of the modem's clock branches a condition of the hand-off.
      - ``make check-release-views`` against release 1.1's views, and the integration notes' table of moved arcs.
      - open: the clock tree stage took 35 ps off every gated register, but the mean arrival at the est\_ and rpt\_ port registers is still 23.1 and 19.1 ps later at SS and 13.2 and 11.4 ps later at FF than in release 1.1, and 2,186 arcs moved by more than 2 ps (release run r19). The re-balance of the modem's clock branches is a condition of the hand-off. Release run r20 gave the same figures on the same database, and the missed aim stands in the pending list.
+
+Release 1.3 area plan, withdrawn
+--------------------------------
+
+An area recovery release in a smaller outline was planned first. Its plan was read once against the requirements and the release 1.2 files by a reader with no part in it, and gave cases Q1 to Q4. Q1 and Q2 took away the plan's main measures, so it was withdrawn and the speed grade below was planned in its place. The rows give what each case led to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 52 8 36
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+   * - Q1
+     - The plan dropped the imaginary halves of the diagonal entries from the working sets. The RTL holds eight entries a set, with S00 and S11 as the real and imaginary halves of entry 0 and S22 and S33 as those of entry 1, and the factor unit takes the pivots of columns 1 and 3 from the imaginary halves, so S11 and S33 are lost. Twelve residuals of 1.0 on antenna 1 alone give S11 = 50,331,648 (units of 2^-22), e = 0, D1 = 24,576 and R'1 = 74 in the model. Without the halves Dmax is 0, D1 is clamped to 1 and R'1 is 11,585.
+     - high
+     - The measure was struck. The specification's unit row, which gave ten entries a set, was corrected to eight with the diagonals paired.
+   * - Q2
+     - A hypothesis slot holds a pair for its schedule length plus two cycles (13, 25, 38 and 51 for ranks 1 to 4, 33.75 on average). With two slots an engine needs at least 16.9 cycles a hypothesis, or 46,080 cycles for its 2,731 hypotheses after a residual phase of at least 9,216 cycles: 55,296 against the limit of 53,333 at 3 lanes. Geff's Hermitian half and write gating by register, the plan's other engine measures, were already built.
+     - high
+     - The engines keep three slots, and no area target is set without a measured yield.
+   * - Q3
+     - The plan's report-time allowance looked at 3 lanes only. At 6 lanes the workload measured 26,244 cycles against 26,667 (run r04), 423 cycles to spare, about 0.31 cycle a hypothesis for each engine. A stage on a once-per-hypothesis path costs about 900 cycles at 3 lanes, where it passes, and fails at 6.
+     - medium
+     - Every later release holds 160,000 / MAC_LANES cycles at 4, 5 and 6 lanes by the lane-count runs, and the engines' schedules keep their lengths.
+   * - Q4
+     - The floorplan counts utilization over the rows, W x (H - 0.54 um). A 1.2:1 die of 37,000 um2 has 36,886 um2 of rows, which at 54% leave 12,896 um2 for cells and taps, 14.8% below release 1.2's 15,140 um2 and not the 14% that the plan took.
+     - low
+     - Not carried over, since the plan was withdrawn.
+
+Release 1.3 plan: the 1.2 GHz speed grade
+-----------------------------------------
+
+The plan for closing the same database at 833 ps as a fast bin, with every target of the requirements still measured at 941 ps for the base bin, was read once against the requirements, the locked limits and the release 1.2 files by a reader with no part in it. It gave cases S1 to S4, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - A registered rpt_ready breaks the report link. With ready high at edges k and k+1, beat 0 is still on the pins at k+1 and is taken twice, and advancing on the registered value instead drops a beat that was never taken when ready falls. Left unregistered at 833 ps, rpt_ready has -50.8 ps and the rpt\_ outputs -12.9 ps (release 1.2's slack less 108 ps). The same 66 registers end one path and start the other, so skew only moves the 64 ps between them.
+     - high
+     - rpt_ready stays unregistered. Its select reduces to rpt_ready or not rpt_valid into one 2:1 multiplexer a bit, driven by a buffer tree of its own. The registers are placed under the rpt\_ pins, and each port gets a flop of its own so that the internal loads leave the port path.
+     - The locked bench's backpressure runs, the planted fault registered_rpt_ready (tests/faults/registered_rpt_ready.patch) judged through the locked bench's backpressure run, and sign-off's port budgets at 833 ps.
+     - open, release run pending
+   * - S2
+     - The plan's measurement left out the clock-gating checks. Release 1.2's worst check is the gating setup of the Gram store's first SRAM gate, +20.0 ps at 941 ps. The gate samples its enable at the register arrival with 60 to 100 ps of setup, so at 833 ps the check comes to about -88 ps.
+     - medium
+     - The measurement at 833 ps lists the gating checks by store. The store wrapper drives each SRAM gate from a registered look-ahead of its macro's access, which passes exactly the same clock edges.
+     - The SRAM gate checker over every bench run with the look-ahead enables, a planted fault with the look-ahead one cycle late, gating setup in sign-off's slack check, and SRAM input hold at FF.
+     - open, release run pending
+   * - S3
+     - The modem clocks its side of the ports at a stated arrival 27.0 ps ahead of release 1.2's mean at SS. At 941 ps the modem keeps 11.6 ps more than the block's rpt\_ output slack. With the block closed to zero slack at 833 ps it is left with -15.4 ps, while the block signs off, and a rebuilt tree with useful skew moves the mean further.
+     - medium
+     - The port registers' mean arrival is held within 5 ps of release 1.2's (280.8 ps at SS, 171.6 ps at FF), and useful skew stays off it. The release checks give the modem's margins at 833 ps at the clocking that the integration notes state, and a negative margin makes the re-balance of the modem's clock branches a stated condition of the fast bin.
+     - The release comparison's port arcs and port-register arrivals against release 1.2, and the modem's margins at 833 ps.
+     - open, release run pending
+   * - S4
+     - Idle leaks 1.512 mW at SS and the load window 1.079 mW, so full load gains about 0.7 of an increase at idle. The plan's 0.69 mW of added leakage gives (1.684 + 0.69) / (16.872 + 0.49) = 13.67% at idle, over the base bin's 13.5%.
+     - low
+     - The leakage budget is 0.66 mW at SS, about 42,000 cells from RVT to LVT or 8,000 from LVT to SLVT.
+     - The power check at 941 ps and the SLVT report.
+     - open, release run pending
