@@ -484,7 +484,7 @@ Units
      - skid buffer at the west edge, beat decode, order and error checks
      - 1,057
    * - covariance_set
-     - three working sets of ten 40-bit complex entries, one filling while two are factored
+     - three working sets of eight 40-bit complex entries, one filling while two are factored. The real diagonals are paired as the real and imaginary halves of an entry, S00 with S11 in entry 0 and S22 with S33 in entry 1, and entries 2 to 7 hold S10, S20, S30, S21, S31 and S32
      - 10,418
    * - mac_array
      - MAC_LANES complex multiply-accumulate lanes with operand broadcast and 40-bit accumulators
