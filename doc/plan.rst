@@ -530,6 +530,17 @@ Every crossing between the clocks is a level through a two-stage synchronizer, o
 
 Clock gating follows the register banks. Every bank with a load enable has its own gate, each unit has a coarse gate that closes when it is idle, and all gates of a domain open while its reset is asserted. The estimator pins are captured through a gate that opens while est_ready is high. While no input is in progress est_ready waits for est_valid, read through a register of its own, so the capture register stands still while the block is idle and every est\_ pin still ends at a register. Of 14,741 registers at 3 lanes, all but 118 are behind a gate: the cfg_clk side of the register port and the always-on registers of the root gate (release run r19).
 
+Speed bins of release 1.3
+-------------------------
+
+Release 1.3 closes the same block at core_clk 1.2 GHz (833 ps), so that one routed database serves two speed bins: the fast bin at 833 ps and the base bin at the requirements' 941 ps. The outline, pins, ports and function are those of release 1.2. Setup is timed at 833 ps at SS with 5% OCV and 28 ps of uncertainty, and hold at FF and SS as before. cfg_clk stays at 250 MHz and scan shift at 100 MHz.
+
+The functional SDC sets the period once, as core_period in constraints/func.sdc. The scan ports' budget of 30% of the period and the bounds on the crossings and on core_rst_n are drawn from it. The port budgets stay absolute delays (est\_ 425 ps, rpt\_ 520 ps, cfg\_ 1.6 ns), because the modem's own paths to the ports do not get faster with its clock. A path to or from an est\_ or rpt\_ port therefore loses the whole 108 ps of the shorter period.
+
+Between registers, 833 ps less 28 ps of setup uncertainty, about 40 ps of clock-to-output and 30 ps of setup, and 5% late derate leave about 700 ps for logic, against about 800 ps at 941 ps. Both factor loops stay at 7 cycles.
+
+Every target of the requirements is measured at 941 ps on the same database, with the workload's activity at that period, so the base bin keeps its power targets while the fast bin gains 12.9% of clock.
+
 Root clock gate
 ---------------
 
