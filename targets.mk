@@ -140,3 +140,17 @@ sram-clock-report:
 	    echo "$(SRAM_CLOCK_STAGE) $$corner"; \
 	    grep '^SRAM CLOCK' $(BUILD)/logs/sram_clocks_$$corner.log; \
 	done | tee $(TARGETS_DIR)/sram_clocks.txt
+
+# PERIOD STUDY
+# A stage's database timed against the functional SDC by unit, check kind and slack, with the worst
+# slack into each register bank that STUDY_BANKS matches.
+STUDY_STAGE ?= $(BUILD)/8_vt
+STUDY_OUT ?= $(TARGETS_DIR)/period_study/$(notdir $(STUDY_STAGE))
+STUDY_BANKS ?= ^u_front\.u_(factor|mac_array|covariance)|^u_hypothesis\.g_engine\[0\]\.u_engine\.|^u_(gram|factor|metric)_store\.|^u_back\.u_formatter\.
+
+.PHONY: period-study
+period-study:
+	@mkdir -p $(STUDY_OUT) $(BUILD)/logs
+	env PLATFORM_DIR=$(PLATFORM_DIR) STUDY_STAGE=$(STUDY_STAGE) STUDY_OUT=$(STUDY_OUT) STUDY_BANKS='$(STUDY_BANKS)' \
+	    SDC_FILE=constraints/func.sdc $(LAYOUT_RUN) $(BUILD)/logs/period_study.log scripts/period_study.tcl
+	@cat $(STUDY_OUT)/summary.txt
