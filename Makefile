@@ -11,6 +11,7 @@ include tools/lanes.mk
 -include views.mk
 -include gate_checks.mk
 -include idle_checks.mk
+-include link_checks.mk
 
 export DESIGN PLATFORM_DIR
 

@@ -125,3 +125,12 @@ name = "root_wake_no_startup"
 patch = "tests/faults/root_wake_no_startup.patch"
 command = "make check-idle-wake"
 says = "IDLE_WAKE FAIL"
+
+# rpt_ready of the previous cycle as the hold-or-advance select of the report link. The workload, with
+# rpt_ready held high, still passes. The backpressure run, whose rpt_ready rises for one to three
+# cycles between long stalls, sees beats taken twice and beats lost.
+[[fault]]
+name = "registered_rpt_ready"
+patch = "tests/faults/registered_rpt_ready.patch"
+command = "make check-report-link"
+says = "REPORT_LINK FAIL"
