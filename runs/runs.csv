@@ -22,3 +22,6 @@ r18 L3,3706a84,3,GDS and views; sign-off slack and electrical; project checks,19
 r19,eb9d38c,3,release 1.2: GDS and views; SIGNOFF PASS; project checks but the view comparison,22.3 (sign-off),0,12.7 (sign-off FF),5 tracks at global route (none short),0,0,99106,16755,222.4 x 185.2,r19_release_1_2.rst
 r20,9d40bd0,3,release 1.2: GDS and views; SIGNOFF PASS; every project check,22.3 (sign-off),0,12.7 (sign-off FF),5 tracks at global route (none short),0,0,99106,16755,222.4 x 185.2,r20_release_1_2.rst
 r21,fadf49e (database of 9d40bd0),3,release 1.2's routed database timed at 833 ps (before and after its threshold swap),-89.6 / -88.9 (flow),-82.3 ns / -354.8 ns,,,,,116833,,222.4 x 185.2,r21_period_study.rst
+r22 L1,7d9782a,3,threshold swap; sign-off slack clocks electrical sdc constrained,2.7 (sign-off),0,13.5 (sign-off FF),,0,not run,103564,,222.4 x 185.2,r22_release_1_3_layouts.rst
+r22 L2,e03a87e,3,threshold swap,6.3 (flow),0,13.3 (flow FF),,0,not run,103343,,222.4 x 185.2,r22_release_1_3_layouts.rst
+r22 L3,ff733b5,3,threshold swap,13.0 (flow),0,12.8 (flow FF),,0,not run,102107,,222.4 x 185.2,r22_release_1_3_layouts.rst
