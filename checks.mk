@@ -138,8 +138,12 @@ ci-equivalence: equivalence
 ci-early: $(BUILD)/3_2_place.odb
 	signoff run signoff/csi_engine.toml --early $(BUILD)/3_2_place.def --out build/signoff_early -j 8
 
+# The period check reads the constraints alone and takes a second.
 ci-floorplan:
-	$(MAKE) check-floorplan
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-period || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Everything from a clean checkout: the layout to GDS and its views, then the sign-off command and
@@ -147,7 +151,7 @@ ci-floorplan:
 # after a failure, and the count closes the run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \
+RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-lanes check-views \
                         check-release-views check-report-gate check-root-gate check-sram-gates check-idle-wake
 
 .PHONY: signoff

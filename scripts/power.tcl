@@ -39,6 +39,7 @@ if {$::env(POWER_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+puts "POWER core_clk period [get_property [get_clocks core_clk] period]"
 
 # WINDOWS
 # Each dumped slice is read in turn. A later dump overrides every pin that an earlier one set,

@@ -4,10 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-IDLE_LIMIT = 0.15
-PARTIAL_LIMIT = 0.50
 SLOT_NS = 125000.0
-PERIOD_NS = 0.941
+RELEASE_1_2_FULL_LOAD = 16.872   # mW at SS, release 1.2's release run r20
 ANNOTATED_LIMIT = 95.0   # pins whose activity comes from the dump, percent
 WINDOWS = ("load", "idle")
 CORNERS = ("SS", "TT")
@@ -27,6 +25,21 @@ def figures(path):
         if name not in found:
             raise CheckError(f"{path}: no FIGURE {name}")
     return found
+
+
+def clock_period(path):
+    # The testbench prints its core_clk period in ns on its first line.
+    match = re.search(r"^test \w+ seed \d+ core_clk ([0-9.]+) ns", Path(path).read_text(), re.MULTILINE)
+    if not match:
+        raise CheckError(f"{path}: no core_clk period")
+    return float(match.group(1))
+
+
+def session_period(path):
+    match = re.search(r"^POWER core_clk period ([0-9.]+)$", Path(path).read_text(), re.MULTILINE)
+    if not match:
+        raise CheckError(f"{path}: no core_clk period")
+    return float(match.group(1))
 
 
 def slices(path):
@@ -96,6 +109,12 @@ def main():
     parser.add_argument("--results", required=True, help="folder of CORNER_WINDOW.json and .annotation")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--parasitics", required=True)
+    parser.add_argument("--bin", required=True, help="name of the speed bin")
+    parser.add_argument("--period-ns", type=float, required=True, help="core_clk period of the bin")
+    parser.add_argument("--idle-limit", type=float, required=True, help="idle power over full load")
+    parser.add_argument("--partial-limit", type=float, required=True, help="one report per slot over full load")
+    parser.add_argument("--full-load-limit", type=float,
+                        help=f"full load over release 1.2's {RELEASE_1_2_FULL_LOAD} mW at SS")
     args = parser.parse_args()
 
     try:
@@ -111,8 +130,19 @@ def main():
         spans = slices(args.activity)
         if sorted(spans) != sorted(WINDOWS):
             raise CheckError(f"{args.activity}: dumped windows {sorted(spans)}")
-        t_report = rtl["report_cycles"] * PERIOD_NS
 
+        # The runs and both sessions must be at the bin's period.
+        for path in (args.windows, args.activity):
+            if abs(clock_period(path) - args.period_ns) > 5e-4:
+                raise CheckError(f"{path}: core_clk {clock_period(path)} ns, the {args.bin} bin's is {args.period_ns} ns")
+        for corner in CORNERS:
+            path = Path(args.results) / f"{corner}.power"
+            if abs(session_period(path) - 1000.0 * args.period_ns) > 0.5:
+                raise CheckError(f"{path}: core_clk {session_period(path)} ps in the constraints, the {args.bin} bin's "
+                                 f"is {1000.0 * args.period_ns:.0f} ps")
+        t_report = rtl["report_cycles"] * args.period_ns
+
+        print(f"{args.bin} bin, core_clk {args.period_ns:.3f} ns in both runs and in the constraints of both corners")
         print(f"netlist {args.netlist}, parasitics {args.parasitics}")
         for window in WINDOWS:
             dumped = sum(end - start for start, end in spans[window])
@@ -134,7 +164,7 @@ def main():
                 if annotated < ANNOTATED_LIMIT:
                     raise CheckError(f"{corner} {window}: {annotated:.1f}% of pins annotated from the dump, "
                                      f"under {ANNOTATED_LIMIT:.0f}%")
-    except CheckError as error:
+    except (CheckError, OSError) as error:
         print(f"FAIL power: {error}")
         return 1
 
@@ -147,12 +177,23 @@ def main():
 
     idle_ratio, partial_ratio = ratios["SS"]
     failed = False
-    for name, value, limit, index in (("idle_power_ratio", idle_ratio, IDLE_LIMIT, 0),
-                                      ("partial_power_ratio", partial_ratio, PARTIAL_LIMIT, 1)):
+    for name, value, limit, index in (("idle_power_ratio", idle_ratio, args.idle_limit, 0),
+                                      ("partial_power_ratio", partial_ratio, args.partial_limit, 1)):
         verdict = "PASS" if value <= limit else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict} {name} {100.0 * value:.1f}% of full load at SS (limit {100.0 * limit:.0f}%), "
-              f"{100.0 * ratios['TT'][index]:.1f}% at TT")
+        print(f"{verdict} {name} {100.0 * value:.1f}% of full load at SS (limit {100.0 * limit:g}%), "
+              f"{100.0 * ratios['TT'][index]:.1f}% at TT, {args.bin} bin")
+
+    # FULL LOAD
+    full = results["SS", "load"]
+    if args.full_load_limit is None:
+        print(f"full load {full:.3f} mW at SS, {results['TT', 'load']:.3f} mW at TT, {args.bin} bin (no limit)")
+    else:
+        limit = args.full_load_limit * RELEASE_1_2_FULL_LOAD
+        verdict = "PASS" if full <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} full_load_power {full:.3f} mW at SS (limit {limit:.3f} mW, {args.full_load_limit:g} x "
+              f"release 1.2's {RELEASE_1_2_FULL_LOAD} mW), {results['TT', 'load']:.3f} mW at TT, {args.bin} bin")
     return 1 if failed else 0
 
 

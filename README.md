@@ -71,14 +71,17 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off and the floorplan check, with sign-off's lock, design, bench, coverage and mutants checks beside them (884 s in a clean clone here) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (884 s in a clean clone here) |
 | `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (2 hours 2 minutes in run r20, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make vt` | the flow by stage |
-| `make check-targets` | the project's target checks: SLVT and gating shares, factor recurrence, utilization, port skew, power |
+| `make check-targets` | the project's target checks: period and port budgets, SLVT and gating shares, factor recurrence, utilization, port skew, power of both bins |
+| `make check-period` | the functional SDC's period, port budgets, uncertainty and derates, and the base bin's SDC against it |
+| `make check-power-fast`, `make check-power-base` | idle, full-load and one-report-per-slot power of the fast bin (833 ps) and of the base bin (941 ps) |
+| `make check-lanes` | the workload's report time at 3 to 6 lanes |
 | `make check-views`, `make check-release-views` | the LEF and Liberty models against the routed block, and against release 1.1's views |
 | `make check-root-gate`, `make check-sram-gates`, `make check-idle-wake`, `make check-report-gate` | the root gate over the workload, the SRAM gates over every bench run, the idle bench, and the report controller's gate |
-| `make sram-clock-report`, `make power-breakdown` | each SRAM macro's clock and enable figures, and the idle power by class, threshold and unit |
+| `make sram-clock-report`, `make power-breakdown` | each SRAM macro's clock and enable figures, and the idle power by class, threshold and unit (`POWER_BIN=base` for the base bin) |
 | `make picture`, `make picture-routed` | layout pictures |
 
 The test command is `make ci`. CI runs it as `make -k ci` through `.ci/run`.
