@@ -202,11 +202,20 @@ $(BUILD)/$(DESIGN)_%.sdc: $(BUILD)/$(DESIGN)_%.sdc.key
 	env SDC_FILE=constraints/$*.sdc RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODE_SDC=$@ \
 	    $(LAYOUT_RUN) $(BUILD)/logs/8_sdc_$*.log flow/mode_sdc.tcl
 
+# The base bin's constraints as read on the routed block: the functional SDC with the period at 941 ps.
+$(BUILD)/$(DESIGN)_func_base.sdc.key: $(BUILD)/$(VIEW_STAGE).spef $(BASE_SDC) FORCE
+	$(call content_key,$(BUILD)/$(VIEW_STAGE).odb $< flow/mode_sdc.tcl $(LATE_SCRIPTS) $(BASE_SDC),func_base)
+
+$(BUILD)/$(DESIGN)_func_base.sdc: $(BUILD)/$(DESIGN)_func_base.sdc.key
+	@mkdir -p $(BUILD)/logs
+	env SDC_FILE=$(BASE_SDC) RESULTS_DIR=$(BUILD) VIEW_STAGE=$(VIEW_STAGE) MODE_SDC=$@ \
+	    $(LAYOUT_RUN) $(BUILD)/logs/8_sdc_func_base.log flow/mode_sdc.tcl
+
 lef: $(BUILD)/$(DESIGN).lef
 lib: $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
 netlist: $(BUILD)/$(VIEW_STAGE).v
 spef: $(BUILD)/$(VIEW_STAGE).spef
-sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_shift.sdc
+sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_func_base.sdc $(BUILD)/$(DESIGN)_shift.sdc
 views: gds lef lib netlist spef sdc
 
 # ECO

@@ -152,7 +152,7 @@ ci-floorplan:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-lanes check-views \
-                        check-release-views check-report-gate check-root-gate check-sram-gates check-idle-wake
+                        check-release-views check-report-link check-report-gate check-root-gate check-sram-gates check-idle-wake
 
 .PHONY: signoff
 signoff:

@@ -60,7 +60,7 @@ check-port-skew:
 # 941 ps. The base bin's constraints are the functional SDC with its period line alone changed.
 FAST_PERIOD_PS := $(shell sed -n 's/^set core_period \([0-9][0-9]*\)$$/\1/p' constraints/func.sdc)
 BASE_PERIOD_PS = 941
-BASE_SDC = $(BUILD)/$(DESIGN)_func_base.sdc
+BASE_SDC = $(BUILD)/constraints/func_base.sdc
 period_ns = $(shell awk 'BEGIN { printf "%.3f", $(1) / 1000.0 }')
 
 $(BASE_SDC): constraints/func.sdc
@@ -145,8 +145,9 @@ check-power-bin: $(POWER_DIR)/SS.power $(POWER_DIR)/TT.power
 	    --results $(POWER_DIR) --netlist $(NETLIST) --parasitics "$(or $(SPEF),estimated from the placement in $(DEF))" \
 	    --bin $(POWER_BIN) --period-ns $(POWER_PERIOD_NS) $(POWER_LIMITS)
 
+# The SS and TT sessions of a bin run side by side.
 check-power-fast check-power-base: check-power-%:
-	$(MAKE) --no-print-directory check-power-bin POWER_BIN=$*
+	$(MAKE) --no-print-directory -j 2 check-power-bin POWER_BIN=$*
 
 # The bins run in turn, and the second also after a failure of the first.
 check-power:
