@@ -45,11 +45,13 @@ check-views:
 	echo "$$failed view comparisons failed"; \
 	[ $$failed -eq 0 ]
 
-# AGAINST RELEASE 1.1
-# The LEF must equal release 1.1's byte for byte, so the level above keeps its floorplan. The port
-# arcs and the port registers' mean clock arrival are compared with release 1.1's, which
-# tests/fixtures/release_1_1 holds, and every arc that moved by more than 2 ps is listed.
-RELEASE_BEFORE = tests/fixtures/release_1_1
+# AGAINST THE EARLIER RELEASE
+# The LEF must equal the earlier release's byte for byte, so the level above keeps its floorplan. The
+# port arcs and the clock arrivals are compared with that release's, which its fixture folder holds,
+# and every arc that moved by more than 2 ps is listed. The modem's margins are given at this SDC's
+# period with its registers at the earlier release's mean arrival.
+RELEASE_BEFORE = tests/fixtures/release_1_2
+RELEASE_BEFORE_NAME = $(subst _,.,$(patsubst release_%,%,$(notdir $(RELEASE_BEFORE))))
 
 .PHONY: check-release-views
 check-release-views:
@@ -58,13 +60,16 @@ check-release-views:
 	$(call view_exists,$(VIEWS_CHECK_DIR)/ff.ports,check-model)
 	@status=0; \
 	if cmp $(RELEASE_BEFORE)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef; then \
-	    echo "PASS: the LEF equals release 1.1's"; \
-	else echo "FAIL: the LEF differs from release 1.1's"; status=1; fi; \
+	    echo "PASS: the LEF equals release $(RELEASE_BEFORE_NAME)'s"; \
+	else echo "FAIL: the LEF differs from release $(RELEASE_BEFORE_NAME)'s"; status=1; fi; \
 	for corner in ss ff; do \
 	    env PLATFORM_DIR=$(PLATFORM_DIR) SKEW_DEF=$(VIEWS_DIR)/$(VIEW_STAGE).def SKEW_SPEF=$(VIEWS_DIR)/$(VIEW_STAGE).spef \
 	        SKEW_CORNER=$$corner SDC_FILE=constraints/func.sdc $(OPENROAD_RUN) scripts/port_skew.tcl \
 	        > $(VIEWS_CHECK_DIR)/$$corner.skew 2>&1 || { tail -5 $(VIEWS_CHECK_DIR)/$$corner.skew; status=1; }; \
+	    grep "port_skew" $(VIEWS_CHECK_DIR)/$$corner.skew | sed "s/^/$$corner: /"; \
 	done; \
-	python3 scripts/release_compare.py --before $(RELEASE_BEFORE) --after $(VIEWS_CHECK_DIR) \
-	    --moved $(VIEWS_CHECK_DIR)/moved_arcs.txt || status=1; \
+	python3 scripts/release_compare.py --before $(RELEASE_BEFORE) --release $(RELEASE_BEFORE_NAME) \
+	    --after $(VIEWS_CHECK_DIR) --moved $(VIEWS_CHECK_DIR)/moved_arcs.txt || status=1; \
+	python3 scripts/modem_margins.py --ss-ports $(VIEWS_CHECK_DIR)/ss.ports --ff-ports $(VIEWS_CHECK_DIR)/ff.ports \
+	    --sdc constraints/func.sdc || status=1; \
 	exit $$status
