@@ -20,8 +20,10 @@ check-root-gate:
 	echo "PASS: root gate check, shut through the idle window and open in every cycle of core reset"
 
 # SRAM CLOCK GATES IN EVERY BENCH RUN
-# Each run of design.json's bench with the checker bound into the clock-gate cells and the macros.
-# Every run must report the six macro gates, two in each store.
+# Each run of design.json's bench with both SRAM gate checkers bound into the clock-gate cells and
+# the macros: no macro edge without an access, and each gate's registered enable equal to its
+# macro's ce_in in every cycle. Every run must report the six macro gates, two in each store, to
+# both checkers.
 GATE_CHECK_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 SRAM_GATES = 6
 SRAM_GATE_DIR = $(BUILD)/sram_gate_check
@@ -34,16 +36,19 @@ check-sram-gates:
 	    log=$(SRAM_GATE_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
 	    status=0; \
 	    $(call target_rtl_sim,$(SIM_MODELS) $(RTL_FILES) tb/csi_engine_tb_pkg.sv tb/csi_engine_tb.sv \
-	        tests/checkers/sram_gate_check.sv,$$(echo $$run | tr ',' ' ')) > $$log 2>&1 || status=1; \
+	        tests/checkers/sram_gate_check.sv tests/checkers/sram_lookahead_check.sv,$$(echo $$run | tr ',' ' ')) \
+	        > $$log 2>&1 || status=1; \
 	    gates=$$(grep -a -c "^SRAM_CLOCK PASS" $$log); \
-	    if [ $$status -ne 0 ] || [ $$gates -ne $(SRAM_GATES) ] || ! grep -q "^BENCH PASS" $$log || \
-	       grep -a -q "SRAM_CLOCK FAIL" $$log; then \
-	        grep -a -m 4 "SRAM_CLOCK FAIL" $$log; \
-	        echo "FAIL: $$run, $$gates of $(SRAM_GATES) gates pass (log $$log)"; failed=$$((failed + 1)); \
+	    ahead=$$(grep -a -c "^SRAM_LOOKAHEAD PASS" $$log); \
+	    if [ $$status -ne 0 ] || [ $$gates -ne $(SRAM_GATES) ] || [ $$ahead -ne $(SRAM_GATES) ] || \
+	       ! grep -q "^BENCH PASS" $$log || grep -a -q -E "SRAM_(CLOCK|LOOKAHEAD) FAIL" $$log; then \
+	        grep -a -m 4 -E "SRAM_(CLOCK|LOOKAHEAD) FAIL" $$log; \
+	        echo "FAIL: $$run, $$gates of $(SRAM_GATES) gates pass the edge check and $$ahead the look-ahead check (log $$log)"; \
+	        failed=$$((failed + 1)); \
 	    else \
-	        echo "PASS: $$run, $$gates gates"; \
+	        echo "PASS: $$run, $$gates gates in both checks"; \
 	    fi; \
 	done; \
-	grep -a -h "^SRAM_CLOCK PASS" $(SRAM_GATE_DIR)/_test_workload.log 2>/dev/null; \
+	grep -a -h -E "^SRAM_(CLOCK|LOOKAHEAD) PASS" $(SRAM_GATE_DIR)/_test_workload.log 2>/dev/null; \
 	echo "$$failed of $$runs bench runs failed the SRAM gate check"; \
 	[ $$failed -eq 0 ]

@@ -77,12 +77,14 @@ files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/root_
 plusargs = ["+test=workload"]
 timescale = "1ns/1ps"
 
-# The workload and the core reset run with the SRAM gate checker bound into every clock-gate cell and
-# every macro: a macro clock edge needs ce_in high, or the core reset or scan_en holding its gate
-# open, and none may fall in the workload's idle window.
+# The workload and the core reset run with both SRAM gate checkers bound into every clock-gate cell
+# and every macro: a macro clock edge needs ce_in high, or the core reset or scan_en holding its gate
+# open, and none may fall in the workload's idle window; and each gate's registered enable must equal
+# its macro's ce_in in every cycle outside the core reset and scan_en.
 [[extra_bench]]
 top = "csi_engine_tb"
-files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/sram_gate_check.sv"]
+files = ["tb/csi_engine_tb_pkg.sv", "tb/csi_engine_tb.sv", "tests/checkers/sram_gate_check.sv",
+         "tests/checkers/sram_lookahead_check.sv"]
 plusargs = ["+test=workload", "+test=core_reset"]
 timescale = "1ns/1ps"
 
@@ -116,6 +118,13 @@ name = "sram_gate_open"
 patch = "tests/faults/sram_gate_open.patch"
 command = "make check-sram-gates"
 says = "SRAM_CLOCK FAIL"
+
+# The SRAM gates' registered enables loaded a cycle late, from the ending cycle's macro enable.
+[[fault]]
+name = "sram_lookahead_late"
+patch = "tests/faults/sram_lookahead_late.patch"
+command = "make check-sram-gates"
+says = "SRAM_LOOKAHEAD FAIL"
 
 # The start-up fix of the root gate taken out. The design's own runs still pass, since awake is set by
 # the reset and gives the first edge out of it, so the fault is judged by the idle bench, which counts

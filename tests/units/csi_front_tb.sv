@@ -20,16 +20,19 @@ module csi_front_tb;
   logic         input_allowed;
 
   logic         factor_wr_req;
+  logic         factor_wr_req_next;
   logic [7:0]   factor_wr_addr;
   logic [255:0] factor_wr_data;
   logic         factor_wr_grant;
   logic         factor_rd_req;
+  logic         factor_rd_req_next;
   logic [7:0]   factor_rd_addr;
   logic         factor_rd_grant;
   logic         factor_rvalid;
   logic [255:0] factor_rdata;
   logic         factor_unused_rvalid;
   logic         gram_wr_req;
+  logic         gram_wr_req_next;
   logic [7:0]   gram_wr_addr;
   logic [255:0] gram_wr_data;
   logic         gram_wr_grant;
@@ -49,82 +52,94 @@ module csi_front_tb;
   csi_front #(
     .MAC_LANES(MAC_LANES)
   ) u_dut (
-    .clk             (clk),
-    .free_clk        (clk),
-    .reset           (reset),
-    .scan_en         (1'b0),
-    .est_valid       (est_valid),
-    .est_data        (est_data),
-    .est_kind        (est_kind),
-    .est_group       (est_group),
-    .est_last        (est_last),
-    .est_ready       (est_ready),
-    .input_allowed   (input_allowed),
-    .factor_wr_req   (factor_wr_req),
-    .factor_wr_addr  (factor_wr_addr),
-    .factor_wr_data  (factor_wr_data),
-    .factor_wr_grant (factor_wr_grant),
-    .factor_rd_req   (factor_rd_req),
-    .factor_rd_addr  (factor_rd_addr),
-    .factor_rd_grant (factor_rd_grant),
-    .factor_rvalid   (factor_rvalid),
-    .factor_rdata    (factor_rdata),
-    .gram_wr_req     (gram_wr_req),
-    .gram_wr_addr    (gram_wr_addr),
-    .gram_wr_data    (gram_wr_data),
-    .gram_wr_grant   (gram_wr_grant),
-    .report_begin    (report_begin),
-    .groups_known    (groups_known),
-    .num_groups      (num_groups),
-    .gram_count      (gram_count),
-    .input_done      (input_done),
-    .input_error_code(input_error_code),
-    .factor_clamp    (factor_clamp),
-    .busy            (busy),
-    .valid_seen      (),
-    .stream_active   ()
+    .clk               (clk),
+    .free_clk          (clk),
+    .reset             (reset),
+    .scan_en           (1'b0),
+    .est_valid         (est_valid),
+    .est_data          (est_data),
+    .est_kind          (est_kind),
+    .est_group         (est_group),
+    .est_last          (est_last),
+    .est_ready         (est_ready),
+    .input_allowed     (input_allowed),
+    .factor_wr_req     (factor_wr_req),
+    .factor_wr_req_next(factor_wr_req_next),
+    .factor_wr_addr    (factor_wr_addr),
+    .factor_wr_data    (factor_wr_data),
+    .factor_wr_grant   (factor_wr_grant),
+    .factor_rd_req     (factor_rd_req),
+    .factor_rd_req_next(factor_rd_req_next),
+    .factor_rd_addr    (factor_rd_addr),
+    .factor_rd_grant   (factor_rd_grant),
+    .factor_rvalid     (factor_rvalid),
+    .factor_rdata      (factor_rdata),
+    .gram_wr_req       (gram_wr_req),
+    .gram_wr_req_next  (gram_wr_req_next),
+    .gram_wr_addr      (gram_wr_addr),
+    .gram_wr_data      (gram_wr_data),
+    .gram_wr_grant     (gram_wr_grant),
+    .report_begin      (report_begin),
+    .groups_known      (groups_known),
+    .num_groups        (num_groups),
+    .gram_count        (gram_count),
+    .gram_count_next   (),
+    .input_done        (input_done),
+    .input_error_code  (input_error_code),
+    .factor_clamp      (factor_clamp),
+    .busy              (busy),
+    .valid_seen        (),
+    .stream_active     ()
   );
 
   sram_pair #(
     .HALF_BITS(128)
   ) u_factor_store (
-    .clk     (clk),
-    .reset   (reset),
-    .scan_en (1'b0),
-    .a_req   (factor_wr_req),
-    .a_write (2'b11),
-    .a_addr  (factor_wr_addr),
-    .a_wdata (factor_wr_data),
-    .a_grant (factor_wr_grant),
-    .a_rvalid(factor_unused_rvalid),
-    .b_req   (factor_rd_req),
-    .b_write (2'b00),
-    .b_addr  (factor_rd_addr),
-    .b_wdata (256'd0),
-    .b_grant (factor_rd_grant),
-    .b_rvalid(factor_rvalid),
-    .rdata   (factor_rdata)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (1'b0),
+    .a_req       (factor_wr_req),
+    .a_write     (2'b11),
+    .a_addr      (factor_wr_addr),
+    .a_wdata     (factor_wr_data),
+    .a_grant     (factor_wr_grant),
+    .a_rvalid    (factor_unused_rvalid),
+    .b_req       (factor_rd_req),
+    .b_write     (2'b00),
+    .b_addr      (factor_rd_addr),
+    .b_wdata     (256'd0),
+    .b_grant     (factor_rd_grant),
+    .b_rvalid    (factor_rvalid),
+    .rdata       (factor_rdata),
+    .a_req_next  (factor_wr_req_next),
+    .a_write_next(2'b11),
+    .b_req_next  (factor_rd_req_next),
+    .b_write_next(2'b00)
   );
 
   sram_pair #(
     .HALF_BITS(128)
   ) u_gram_store (
-    .clk     (clk),
-    .reset   (reset),
-    .scan_en (1'b0),
-    .a_req   (gram_wr_req),
-    .a_write (2'b11),
-    .a_addr  (gram_wr_addr),
-    .a_wdata (gram_wr_data),
-    .a_grant (gram_wr_grant),
-    .a_rvalid(gram_unused_rvalid[0]),
-    .b_req   (1'b0),
-    .b_write (2'b00),
-    .b_addr  (8'd0),
-    .b_wdata (256'd0),
-    .b_grant (gram_unused_grant),
-    .b_rvalid(gram_unused_rvalid[1]),
-    .rdata   (gram_rdata)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (1'b0),
+    .a_req       (gram_wr_req),
+    .a_write     (2'b11),
+    .a_addr      (gram_wr_addr),
+    .a_wdata     (gram_wr_data),
+    .a_grant     (gram_wr_grant),
+    .a_rvalid    (gram_unused_rvalid[0]),
+    .b_req       (1'b0),
+    .b_write     (2'b00),
+    .b_addr      (8'd0),
+    .b_wdata     (256'd0),
+    .b_grant     (gram_unused_grant),
+    .b_rvalid    (gram_unused_rvalid[1]),
+    .rdata       (gram_rdata),
+    .a_req_next  (gram_wr_req_next),
+    .a_write_next(2'b11),
+    .b_req_next  (1'b0),
+    .b_write_next(2'b00)
   );
 
   always #5 clk = ~clk;

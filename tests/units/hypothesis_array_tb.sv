@@ -12,6 +12,7 @@ module hypothesis_array_tb;
   logic         groups_known;
   logic [8:0]   num_groups;
   logic [8:0]   gram_count;
+  logic [8:0]   gram_count_next;
 
   logic         write_req;
   logic [7:0]   write_addr;
@@ -49,25 +50,30 @@ module hypothesis_array_tb;
   int           begin_cycle;
   int           last_cycle;
 
+  // The bench's own writes give no look-ahead, so the store's gates are held open.
   sram_pair #(
     .HALF_BITS(128)
   ) u_gram_store (
-    .clk     (clk),
-    .reset   (reset),
-    .scan_en (1'b0),
-    .a_req   (write_req),
-    .a_write (2'b11),
-    .a_addr  (write_addr),
-    .a_wdata (write_data),
-    .a_grant (write_grant),
-    .a_rvalid(write_rvalid),
-    .b_req   (gram_rd_req),
-    .b_write (2'b00),
-    .b_addr  (gram_rd_addr),
-    .b_wdata (256'd0),
-    .b_grant (gram_rd_grant),
-    .b_rvalid(gram_rvalid),
-    .rdata   (gram_rdata)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (1'b0),
+    .a_req       (write_req),
+    .a_write     (2'b11),
+    .a_addr      (write_addr),
+    .a_wdata     (write_data),
+    .a_grant     (write_grant),
+    .a_rvalid    (write_rvalid),
+    .b_req       (gram_rd_req),
+    .b_write     (2'b00),
+    .b_addr      (gram_rd_addr),
+    .b_wdata     (256'd0),
+    .b_grant     (gram_rd_grant),
+    .b_rvalid    (gram_rvalid),
+    .rdata       (gram_rdata),
+    .a_req_next  (1'b1),
+    .a_write_next(2'b11),
+    .b_req_next  (1'b0),
+    .b_write_next(2'b00)
   );
 
   hypothesis_array #(
@@ -81,7 +87,9 @@ module hypothesis_array_tb;
     .groups_known    (groups_known),
     .num_groups      (num_groups),
     .gram_count      (gram_count),
+    .gram_count_next (gram_count_next),
     .gram_rd_req     (gram_rd_req),
+    .gram_rd_req_next(),
     .gram_rd_addr    (gram_rd_addr),
     .gram_rd_grant   (gram_rd_grant),
     .gram_rvalid     (gram_rvalid),
@@ -104,12 +112,10 @@ module hypothesis_array_tb;
   // GRAM WRITES
   // Words are written in order, and gram_count goes up the cycle after each granted write.
   always @(posedge clk) begin
-    if (reset || report_begin) begin
-      gram_count <= '0;
-    end else if (write_req && write_grant) begin
-      gram_count <= gram_count + 1'b1;
-    end
+    gram_count <= gram_count_next;
   end
+
+  assign gram_count_next = (reset || report_begin) ? '0 : gram_count + 9'(write_req && write_grant);
 
   task automatic write_words();
     for (int g = 0; g < groups; g++) begin

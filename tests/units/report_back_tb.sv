@@ -24,11 +24,14 @@ module report_back_tb;
   logic [39:0]  result_sinr;
   logic         metric_a_req;
   logic [1:0]   metric_a_write;
+  logic         metric_a_req_next;
+  logic [1:0]   metric_a_write_next;
   logic [7:0]   metric_a_addr;
   logic [127:0] metric_a_wdata;
   logic         metric_a_grant;
   logic         metric_a_rvalid;
   logic         metric_b_req;
+  logic         metric_b_req_next;
   logic [7:0]   metric_b_addr;
   logic         metric_b_grant;
   logic         metric_b_rvalid;
@@ -62,66 +65,73 @@ module report_back_tb;
   bit           engines_stopping;
 
   report_back u_dut (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (1'b0),
-    .enable          (enable),
-    .report_begin    (report_begin),
-    .groups_known    (groups_known),
-    .num_groups      (num_groups),
-    .input_done      (input_done),
-    .input_error_code(input_error_code),
-    .factor_clamp    (factor_clamp),
-    .hypothesis_clamp(hypothesis_clamp),
-    .front_busy      (1'b0),
-    .hypothesis_busy (hypothesis_busy),
-    .input_allowed   (input_allowed),
-    .abort           (abort),
-    .result_valid    (result_valid),
-    .result_ready    (result_ready),
-    .result_group    (result_group),
-    .result_hyp      (result_hyp),
-    .result_sinr     (result_sinr),
-    .metric_a_req    (metric_a_req),
-    .metric_a_write  (metric_a_write),
-    .metric_a_addr   (metric_a_addr),
-    .metric_a_wdata  (metric_a_wdata),
-    .metric_a_grant  (metric_a_grant),
-    .metric_a_rvalid (metric_a_rvalid),
-    .metric_b_req    (metric_b_req),
-    .metric_b_addr   (metric_b_addr),
-    .metric_b_grant  (metric_b_grant),
-    .metric_b_rvalid (metric_b_rvalid),
-    .metric_rdata    (metric_rdata),
-    .rpt_valid       (rpt_valid),
-    .rpt_data        (rpt_data),
-    .rpt_last        (rpt_last),
-    .rpt_ready       (rpt_ready),
-    .report_sent     (report_sent),
-    .report_beat0    (report_beat0),
-    .report_beat1    (report_beat1),
-    .busy            (busy)
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (1'b0),
+    .enable             (enable),
+    .report_begin       (report_begin),
+    .groups_known       (groups_known),
+    .num_groups         (num_groups),
+    .input_done         (input_done),
+    .input_error_code   (input_error_code),
+    .factor_clamp       (factor_clamp),
+    .hypothesis_clamp   (hypothesis_clamp),
+    .front_busy         (1'b0),
+    .hypothesis_busy    (hypothesis_busy),
+    .input_allowed      (input_allowed),
+    .abort              (abort),
+    .result_valid       (result_valid),
+    .result_ready       (result_ready),
+    .result_group       (result_group),
+    .result_hyp         (result_hyp),
+    .result_sinr        (result_sinr),
+    .metric_a_req       (metric_a_req),
+    .metric_a_write     (metric_a_write),
+    .metric_a_req_next  (metric_a_req_next),
+    .metric_a_write_next(metric_a_write_next),
+    .metric_a_addr      (metric_a_addr),
+    .metric_a_wdata     (metric_a_wdata),
+    .metric_a_grant     (metric_a_grant),
+    .metric_a_rvalid    (metric_a_rvalid),
+    .metric_b_req       (metric_b_req),
+    .metric_b_req_next  (metric_b_req_next),
+    .metric_b_addr      (metric_b_addr),
+    .metric_b_grant     (metric_b_grant),
+    .metric_b_rvalid    (metric_b_rvalid),
+    .metric_rdata       (metric_rdata),
+    .rpt_valid          (rpt_valid),
+    .rpt_data           (rpt_data),
+    .rpt_last           (rpt_last),
+    .rpt_ready          (rpt_ready),
+    .report_sent        (report_sent),
+    .report_beat0       (report_beat0),
+    .report_beat1       (report_beat1),
+    .busy               (busy)
   );
 
   sram_pair #(
     .HALF_BITS(64)
   ) u_store (
-    .clk     (clk),
-    .reset   (reset),
-    .scan_en (1'b0),
-    .a_req   (metric_a_req),
-    .a_write (metric_a_write),
-    .a_addr  (metric_a_addr),
-    .a_wdata (metric_a_wdata),
-    .a_grant (metric_a_grant),
-    .a_rvalid(metric_a_rvalid),
-    .b_req   (metric_b_req),
-    .b_write (2'b00),
-    .b_addr  (metric_b_addr),
-    .b_wdata (128'd0),
-    .b_grant (metric_b_grant),
-    .b_rvalid(metric_b_rvalid),
-    .rdata   (metric_rdata)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (1'b0),
+    .a_req       (metric_a_req),
+    .a_write     (metric_a_write),
+    .a_addr      (metric_a_addr),
+    .a_wdata     (metric_a_wdata),
+    .a_grant     (metric_a_grant),
+    .a_rvalid    (metric_a_rvalid),
+    .b_req       (metric_b_req),
+    .b_write     (2'b00),
+    .b_addr      (metric_b_addr),
+    .b_wdata     (128'd0),
+    .b_grant     (metric_b_grant),
+    .b_rvalid    (metric_b_rvalid),
+    .rdata       (metric_rdata),
+    .a_req_next  (metric_a_req_next),
+    .a_write_next(metric_a_write_next),
+    .b_req_next  (metric_b_req_next),
+    .b_write_next(2'b00)
   );
 
   always #5 clk = ~clk;
