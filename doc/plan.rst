@@ -583,14 +583,44 @@ The gate's enable path starts at awake, which the tree clocks at the registers' 
 SRAM clock gates
 ----------------
 
-Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper, so each macro's clock stops in every cycle in which that macro has no access. A gate's enable is the macro's own enable (the value that the macro takes on ce_in), ORed with the domain's reset, and its test enable is scan_en. The gate's latch follows the enable while the clock is low, so a macro still sees the edge of every cycle in which ce_in is high, including the first access after a long idle. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock. The read register beside the macros keeps its own gate, which opens a cycle after an issued read. Release 1.1 added these gates by a functional ECO; from release 1.2 they are in the RTL.
+Each store wrapper has one clock gate for each of its two macros, through the clock-gate wrapper, so each macro's clock stops in every cycle in which that macro has no access. A gate's enable is a register of the wrapper (gate_enable), ORed with the domain's reset, and its test enable is scan_en. At every edge the register is loaded with the macro enable of the next cycle, so in each cycle it holds the value that the macro takes on ce_in, and a macro sees the edge of exactly those cycles in which its ce_in is high, the first access after a long idle included. While core_rst_n is held, or while scan_en is 1, every gate is open and the macros see the clock. The read register beside the macros keeps its own gate, which opens a cycle after an issued read. Release 1.1 added these gates by a functional ECO, release 1.2 moved them into the RTL, and release 1.3 registers their enables (design review S2).
 
-A macro clock pin is 25 fF. The wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew into it at SS, far beyond the 60 ps clock slew limit, while ICGx8DC gives 36 ps and 43 ps. The clock tree stage therefore sizes every SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that each gate is a sink of the register tree and drives only the short wire to its pin. The tree builder then puts one buffer (BUFx16f or BUFx24) between each gate and its pin and sizes the gate down to ICGx1 or ICGx2, which leaves at most 23.0 ps of slew at the pin at SS (release run r19). The root gate is sized and placed in the same step, and after the tree it is fed from the root buffer and drives the first level of its tree as ICGx8DC. The gates' enables come from the macro enable's logic ahead of any hold buffer on ce_in, as in release 1.1, because the gate's setup time at SS (60 to 100 ps) is longer than the macro's 50 ps.
+The wrapper forms the next cycle's macro enable from the next cycle's requests of its two ports (a_req_next, a_write_next, b_req_next, b_write_next) by the same function that gives ce_in: port A wins, a read enables both macros and a write only those that it writes. Each requester gives its request of the next cycle from the next values of the registers that the request reads, by the logic that loads them. Every request is a function of registers on the gated core clock alone, with no port or free-running register in its logic, so the same function of those registers' next values equals the request one cycle later in every cycle. No access moves by a cycle and the arbitration is unchanged. Where a term waits on a late signal of the cycle (a grant, or an offer taken by an engine), the look-ahead is split on it so that it enters last. Two look-aheads rest on facts of their units: the factor unit takes the reciprocal's valid of the next cycle from track_valid[1], which the rsqrt unit's second stage equals, and an engine's pair stops reading its Gram word before its schedule ends (geff_length below schedule_length for every rank), so a finished pair never counts as a reader.
 
-- Reset in mid-traffic. The gates open at the first core_clk edge of the stretched reset. The requesters are in reset by then, so the macros see edges with ce_in low and make no access.
+.. list-table:: Requests of the next cycle
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - store, port
+     - requester
+     - request of the next cycle
+   * - factor, A (write)
+     - factor_unit
+     - a set whose next step is WRITE
+   * - factor, B (read)
+     - whiten_unit
+     - next state READ while the sequencer, the working sets and the factor unit will all be idle
+   * - Gram, A (write)
+     - whiten_unit
+     - next state WRITE
+   * - Gram, B (read)
+     - hypothesis_dispatch
+     - the read terms on the next values of its counters, the Gram count and the engines' bank use, and none after a granted read
+   * - metric, A (clear, read, write)
+     - mi_mapper
+     - next clear state, a result in the input register in an even cycle, or a write after read_data, to the macro of the lookup key
+   * - metric, B (read)
+     - selector
+     - the next value of reading, which holds while the selector's clock is stopped
+
+The root gate stops the look-ahead registers with the requesters' registers, so a register still holds the next cycle's enable when the core clock resumes. The reset clears the registers, and no requester asks in its first cycle out of reset.
+
+A macro clock pin is 25 fF. The wrapper's ICGx2 gives 87 ps of delay and a 159 ps slew into it at SS, far beyond the 60 ps clock slew limit, while ICGx8DC gives 36 ps and 43 ps. The clock tree stage therefore sizes every SRAM gate to ICGx8DC and places it at its macro's clock pin before the tree is built, so that each gate is a sink of the register tree and drives only the short wire to its pin. The tree builder then puts one buffer (BUFx16f or BUFx24) between each gate and its pin and sizes the gate down to ICGx1 or ICGx2, which leaves at most 23.0 ps of slew at the pin at SS (release run r19). The root gate is sized and placed in the same step, and after the tree it is fed from the root buffer and drives the first level of its tree as ICGx8DC. The gate's setup at SS (60 to 100 ps) is longer than the macro's 50 ps and the gate sits early in the tree, so an enable straight from the requesters' logic and the arbitration, as in release 1.2, fails at 833 ps (the Gram store's first gate by about 88 ps in release 1.2's database). With the register, the gate's enable path is a clock-to-output, the OR with the reset and the wire to the gate, and the requesters' logic ends at a flop's setup.
+
+- Reset in mid-traffic. The gates open at the first core_clk edge of the stretched reset. The requesters are in reset by then, so the macros see edges with ce_in low and make no access. In the first cycle after the reset the look-ahead registers are clear and the gates are shut.
 - Scan shift. scan_en opens every gate, so the macros see the shift clock and their contents are not kept across a shift.
 
-The SRAM gate checker, bound into the clock-gate cell and watching the six gates by name, fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. The root gate checker fails the workload on any gated core_clk edge in the idle window. Both run as extra benches of sign-off, so its mutant runs, which read a flattened netlist, see them.
+The SRAM gate checker, bound into the clock-gate cell and watching the six gates by name, fails a run on any macro clock edge in a cycle whose enable is low while neither the reset nor scan_en holds the gate open, and on any macro clock edge in the workload's idle window. The look-ahead checker, bound into the same cells and the macros, compares each gate's enable with its macro's ce_in at every edge of the gated core clock outside the core reset and scan_en, and fails a run on any cycle in which they differ, so a look-ahead that is late, early or a superset of the accesses is caught even where the data would not show it. make check-sram-gates runs both over every bench run. The root gate checker fails the workload on any gated core_clk edge in the idle window. All three run as extra benches of sign-off, so its mutant runs, which read a flattened netlist, see them.
 
 Floorplan
 ---------
@@ -619,6 +649,6 @@ The RTL was frozen at commit 3d9fe7b. Any later change needs a reason from a rep
 - The factor word's unread clamp flag is dropped (design review R23).
 - The stream input's capture register and control clock stop while the block waits for input (the idle power breakdown of run r11, design review R24).
 
-Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4).
+Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4). Release 1.3 drives each SRAM clock gate from a register of its macro's next-cycle enable, with each requester's request of the next cycle (design review S2).
 
 At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.
