@@ -38,6 +38,14 @@ Release 1.3 reached its layout in full runs of the flow, each ``make vt`` on 8 t
      - +12.8 ps
      - 12,124 (10.1%)
      - 1.300 mW
+   * - L4
+     - a2cb779
+     - the SRAM gates' registered look-ahead enables (S2)
+     - 103,453
+     - +3.4, +2.9 ps
+     - +13.1 ps
+     - 10,246 (8.4%)
+     - 1.202 mW
 
 Slack is the layout tool's own at the threshold swap, and cell leakage is the swap's figure by the libraries' default states. Release 1.2's database of run r20 read 0.967 mW and 7,954 SLVT cells (6.8%) on the same measures.
 
@@ -70,5 +78,12 @@ The product unit registers its four real products apart and adds them in the acc
 The mean clock arrival of L3 at the port registers' tree is 279.4 ps at SS and 170.6 ps at FF (scripts/port_skew.tcl on 8_vt.def with 8_vt.spef), within 1.4 ps of release 1.2's.
 
 The SLVT cells left after L3's swap are mostly in the MAC lanes (4,167 cells, 275 uW), the precoded Gram units (2,900, 163 uW), the product units (1,462, 91 uW) and the scale units (591, 43 uW), by the swap's report (reports/8_vt_slvt.txt).
+
+L4: the SRAM gates' look-ahead
+------------------------------
+
+Each SRAM gate now takes its enable from a register loaded with its macro's access of the next cycle, which every requester gives from its next-state logic. In the synthesis at 833 ps the Gram gate's enable went from +119.4 ps to +549.2 ps (ideal clocks), and the tightest new path is the factor store's look-ahead register at +8.2 ps. The swap left 1,878 fewer SLVT cells than on L3.
+
+L4's worst paths run from rpt_ready into the report registers (+3.4 ps at the routed block), where L3 had +13.0 ps after the swap on the same structure. On L4 the rpt_ready net carries a hold buffer of 66 ps at SS, which the repair put in for the FF hold check at the flow's 15 ps margin, and the port registers are clocked about 55 ps before the port budget's reference at SS because the link gate and two buffers stand in their branch and the OCV derates take 5% from each side. Release run r23 rebuilt L4 byte for byte (8_vt.def with the SHA-256 0de3249f678b3e9095deeef162656a960a4897020a83a2dea21e344d0282b85f in both).
 
 Not run on L2 and L3: sign-off. Power at either bin was not measured on these layouts.
