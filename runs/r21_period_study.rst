@@ -20,14 +20,14 @@ Before any change for release 1.3 we timed release 1.2's routed database, as rel
      - -88.9 ps
      - -354.8 ns
      - 6,479
-     - 51 gating, 182 SRAM inputs, 66 from rpt_ready, 8 rpt_ outputs
+     - 51 gating, 182 SRAM inputs, 66 from rpt_ready, 8 rpt\_ outputs
 
 What the study shows
 --------------------
 
 - The worst paths are logic depth. Before the swap the worst path of every failing unit is 21 to 27 cells and 750 to 806 ps of cell delay, with 3 to 12 ps of wire, and already holds 7 to 24 SLVT cells. The synthesis built this logic for 941 ps.
 - The swap spent the slack that 941 ps left. It put 64% of the cells on RVT, so at 833 ps every path it touched fails by about the 108 ps that the period lost. The gating checks, the SRAM inputs and the report link fail only after the swap.
-- The Gram store's first SRAM gate has +32.2 ps of gating setup before the swap and -88.0 ps after it. rpt_ready into the report registers has +7.0 ps before and -60.9 ps after, and the worst rpt_ output -47.5 ps after.
+- The Gram store's first SRAM gate has +32.2 ps of gating setup before the swap and -88.0 ps after it. rpt_ready into the report registers has +7.0 ps before and -60.9 ps after, and the worst rpt\_ output -47.5 ps after.
 - Before the swap the failing endpoints are in u_hypothesis (1,769), the MAC lanes (365), the covariance working set (99), whitening (32), the MI mapper (28), the factor unit (24), the selector (18), the stream input (3) and the register file (1).
 
 Failing endpoints of 6_final by 10 ps of slack:

@@ -68,7 +68,7 @@ The worst path was rpt_ready into the report registers, as the plan's S1 foresaw
 L2: the report link
 -------------------
 
-rpt_ready now meets one AO32 a bit, the 2:1 select between the next beat and the held one, with the reset folded into both arms, and each rpt_ port has a register of its own whose copy takes the internal loads. The synthesis estimate's latest path left the report link for est_ready's output. The routed block gained 7.9 ps before the swap.
+rpt_ready now meets one AO32 a bit, the 2:1 select between the next beat and the held one, with the reset folded into both arms, and each rpt\_ port has a register of its own whose copy takes the internal loads. The synthesis estimate's latest path left the report link for est_ready's output. The routed block gained 7.9 ps before the swap.
 
 L3: depth in the hypothesis engines
 -----------------------------------

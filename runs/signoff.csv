@@ -1,24 +1,24 @@
 name,figure,value
-csi_engine,bench_idle_end_ns,64988
-csi_engine,bench_idle_start_ns,44888
-csi_engine,bench_load_end_ns,44794
-csi_engine,bench_load_start_ns,168
+csi_engine,bench_idle_end_ns,59852
+csi_engine,bench_idle_start_ns,39753
+csi_engine,bench_load_end_ns,39669
+csi_engine,bench_load_start_ns,159
 csi_engine,bench_mac_lanes,3
 csi_engine,bench_report_cycles,47373
-csi_engine,cell_area_um2,16754.8
+csi_engine,cell_area_um2,17304.6
 csi_engine,core_area_um2,41067.7
 csi_engine,die_area_um2,41187.7
 csi_engine,excepted_endpoints,348
 csi_engine,exceptions,18
-csi_engine,hold_slack_ns,0.012693
-csi_engine,max_delays_ns,4.941
-csi_engine,period_ns,0.941
-csi_engine,power_mw,26.9161
+csi_engine,hold_slack_ns,0.012848
+csi_engine,max_delays_ns,5.774
+csi_engine,period_ns,0.833
+csi_engine,power_mw,28.5203
 csi_engine,report_lane_cycles,142119
-csi_engine,setup_slack_ns,0.022309
-csi_engine,synth_cells,99106
-csi_engine,timed_endpoints,61152
-csi_engine,wire_length_um,756801
+csi_engine,setup_slack_ns,0.008765
+csi_engine,synth_cells,103447
+csi_engine,timed_endpoints,62850
+csi_engine,wire_length_um,778395
 csi_engine_eco,bench_idle_end_ns,64987
 csi_engine_eco,bench_idle_start_ns,44887
 csi_engine_eco,bench_load_end_ns,44793

@@ -111,3 +111,13 @@ Not run
 ``make ci``, ``make check-targets`` and ``make signoff`` were not run with the new checks, since the
 copied folder holds only the routed stage. ``make power-breakdown`` ran on the idle dump of each bin
 (``POWER_BIN=base`` and ``POWER_BIN=fast``) and gave 1.684 and 1.701 mW, as the power check did.
+
+The release comparison and the modem's margins
+----------------------------------------------
+
+``scripts/release_compare.py`` and ``scripts/modem_margins.py`` were run by hand on release 1.2's database against its own fixture, where every arc and mean came out equal and no arc moved, and then on damaged copies of their inputs, each of which failed with exit 1 and a line naming the damage:
+
+- modem_margins.py: a deleted ``rpt_data[52] late rise`` line (no late rise arc of rpt_data[52]), a figure written ``1O.5``, a short line, an arc marked untimed, a missing ports file, a missing SDC, an SDC without core_period, the SS and FF files swapped, and a malformed clocking option;
+- release_compare.py: the SS core_clk tree mean moved by 6.1 ps (1 clock mean moved), and an unreadable skew line.
+
+These cases are not scripted. modem_margins.py reproduced release 1.2's published margins at 941 ps to the last digit (220.9 and 54.0 ps for the est\_ inputs, 106.7 and 64.4 ps for the rpt\_ outputs and so on). An arc moved by 3 ps in a copy was listed among the moved arcs, as it should be. A port file that gives one arc twice is read without a complaint, the later line winning, which the comparison does not catch.
