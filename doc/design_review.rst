@@ -274,22 +274,22 @@ The plan for closing the same database at 833 ps as a fast bin, with every targe
      - high
      - rpt_ready stays unregistered. Its select reduces to rpt_ready or not rpt_valid into one 2:1 multiplexer a bit, driven by a buffer tree of its own. The registers are placed under the rpt\_ pins, and each port gets a flop of its own so that the internal loads leave the port path.
      - The locked bench's backpressure runs, the planted fault registered_rpt_ready (tests/faults/registered_rpt_ready.patch) judged through the locked bench's backpressure run, and sign-off's port budgets at 833 ps.
-     - open, release run pending
+     - closed: the fault fails the locked bench's backpressure run (sign-off faults, run r23), and rpt_ready's paths meet the port budget at 833 ps with +8.8 ps at SS, the block's worst setup slack (r23)
    * - S2
      - The plan's measurement left out the clock-gating checks. Release 1.2's worst check is the gating setup of the Gram store's first SRAM gate, +20.0 ps at 941 ps. The gate samples its enable at the register arrival with 60 to 100 ps of setup, so at 833 ps the check comes to about -88 ps.
      - medium
      - The measurement at 833 ps lists the gating checks by store. The store wrapper drives each SRAM gate from a registered look-ahead of its macro's access, which passes exactly the same clock edges.
      - The SRAM gate checker over every bench run with the look-ahead enables, a planted fault with the look-ahead one cycle late, gating setup in sign-off's slack check, and SRAM input hold at FF.
-     - open, release run pending
+     - closed: the look-ahead checker passes every bench run and fails on sram_lookahead_late (r23); the SRAM gates' enables have 239.5 ps or more of gating setup at SS, where release 1.2 had 20.0 ps at 941 ps, and SRAM inputs keep 29.2 ps or more of hold at FF (sram-clock-report on r23's database)
    * - S3
      - The modem clocks its side of the ports at a stated arrival 27.0 ps ahead of release 1.2's mean at SS. At 941 ps the modem keeps 11.6 ps more than the block's rpt\_ output slack. With the block closed to zero slack at 833 ps it is left with -15.4 ps, while the block signs off, and a rebuilt tree with useful skew moves the mean further.
      - medium
      - The port registers' mean arrival is held within 5 ps of release 1.2's (280.8 ps at SS, 171.6 ps at FF), and useful skew stays off it. The release checks give the modem's margins at 833 ps at the clocking that the integration notes state, and a negative margin makes the re-balance of the modem's clock branches a stated condition of the fast bin.
      - The release comparison's port arcs and port-register arrivals against release 1.2, and the modem's margins at 833 ps.
-     - open, release run pending
+     - closed: core_clk's mean register arrival moved +1.3 ps at SS and +0.5 ps at FF against release 1.2, and every modem margin is positive at 833 ps at the stated clocking, the least rpt_ready's setup at 54.8 ps at SS; the rpt\_ outputs keep 125.0 ps, where release 1.2's database timed at 833 ps gave -1.3 ps (r23)
    * - S4
      - Idle leaks 1.512 mW at SS and the load window 1.079 mW, so full load gains about 0.7 of an increase at idle. The plan's 0.69 mW of added leakage gives (1.684 + 0.69) / (16.872 + 0.49) = 13.67% at idle, over the base bin's 13.5%.
      - low
      - The leakage budget is 0.66 mW at SS, about 42,000 cells from RVT to LVT or 8,000 from LVT to SLVT.
      - The power check at 941 ps and the SLVT report.
-     - open, release run pending
+     - closed: idle leakage rose by 0.333 mW at SS (1.845 against 1.512 mW), and the base bin's idle power is 11.4% of full load at 941 ps, full load 17.539 mW (3.9% above release 1.2); SLVT on 8.42% of the cells (r23)

@@ -24,7 +24,7 @@ The budget is the external delay that the constraints allow outside the block, a
      - in
      - 1
      -
-     - core clock, 941 ps
+     - core clock, 833 ps in the fast bin and 941 ps in the base bin
      -
    * - cfg_clk
      - in

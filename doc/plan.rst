@@ -1,7 +1,7 @@
 csi_engine specification
 ========================
 
-csi_engine is the interference-aware rank and CQI engine of the Currawong-CSI modem. It takes interference residuals and channel estimates for up to 256 resource groups of two PRBs from the channel estimator, and returns one CSI report per input: rank, precoder, wideband CQI and 16 subband CQIs. The modem carries two instances, one per component-carrier group, and this document covers one. It is a flat ASAP7 block of about 52,000 cells and six single-port SRAMs, clocked by core_clk at 1.0625 GHz (941 ps) and by cfg_clk at 250 MHz for the register port.
+csi_engine is the interference-aware rank and CQI engine of the Currawong-CSI modem. It takes interference residuals and channel estimates for up to 256 resource groups of two PRBs from the channel estimator, and returns one CSI report per input: rank, precoder, wideband CQI and 16 subband CQIs. The modem carries two instances, one per component-carrier group, and this document covers one. It is a flat ASAP7 block of about 52,000 cells and six single-port SRAMs, clocked by core_clk at 1.0625 GHz (941 ps) in its base bin or 1.2 GHz (833 ps) in its fast bin, and by cfg_clk at 250 MHz for the register port.
 
 This document is the specification. The port and register view that verification works from is in the interface specification, and the plan review is kept in the design review record. Every rounding step below is part of the function, and the reference model in model/ follows it bit for bit.
 
@@ -522,7 +522,7 @@ The whole block synthesizes to about 102,000 cells at 3 lanes and 122,000 at 4 (
 Clocking and timing budgets
 ---------------------------
 
-core_clk has a period of 941 ps. Less 28 ps of setup uncertainty, about 40 ps of clock-to-output and 30 ps of setup, and 5% late derate, about 800 ps are left for logic between registers. Multipliers take two stages and the reciprocal square root three. The SRAM read (218 ps, derated by 10% on its typical-only view) lands in the store wrapper's read register beside the macro, and the data reach the lanes a cycle later.
+At the requirements' period of 941 ps, less 28 ps of setup uncertainty, about 40 ps of clock-to-output and 30 ps of setup, and 5% late derate, about 800 ps are left for logic between registers. Multipliers take two stages and the reciprocal square root three. The SRAM read (218 ps, derated by 10% on its typical-only view) lands in the store wrapper's read register beside the macro, and the data reach the lanes a cycle later.
 
 Port budgets count from the mean clock arrival at the registers. An estimator input arrives 425 ps after the edge, which leaves about 440 ps to the input register at the west edge. A report output leaves 520 ps for the outside, so the 66 output registers at the north edge have about 290 ps after clock-to-output. rpt_ready is the exception to registering at the edge: it selects between the held and the next beat of those registers through one mux level, with about 330 ps left after its 520 ps input budget. cfg_clk has 4 ns and its ports 1.6 ns each way.
 

@@ -1,6 +1,115 @@
 csi_engine release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 closes the block of release 1.2, in the same outline with the same pins and LEF, at core_clk 1.2 GHz (833 ps) at SS with 5% OCV, so that one database serves two speed bins. The fast bin runs core_clk at 833 ps, and the base bin at the requirements' 941 ps, where every target of the requirements is still met. It is the database of commit b573e5d, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r23, beside the locked files. That run read SIGNOFF FAIL on sign-off's rtl check alone, whose second reading of the RTL named the registers of unpacked arrays apart from the netlist's, with every other check and every project check passing, so release 1.3 is not signed off (README, "Status"). Its figures stand in the README's table and in the run records of r21 to r23.
+
+What changed
+~~~~~~~~~~~~
+
+- Constraints: the functional SDC sets core_clk's period once, at 833 ps. The port budgets stay absolute (est\_ 425 ps, rpt\_ 520 ps, cfg\_ 1.6 ns), and the scan ports' budget, the crossing bounds and the reset bound follow the period. The base bin's SDC is the same file with the period at 941 ps, written by make (specification, "Speed bins").
+- Synthesis and layout aim at 833 ps, and the threshold swap runs against the 833 ps slack. Release 1.2's logic, built for 941 ps, missed 833 ps by 89.6 ps before its swap (run r21).
+- RTL, report link: rpt_ready meets only a 2:1 multiplexer a bit, between the next beat and the held one, with the reset folded into both arms. Each rpt\_ port has a register of its own, and a copy of it takes the internal loads. rpt_ready stays unregistered (design review S1).
+- RTL, SRAM gates: each SRAM clock gate takes its enable from a register loaded with its macro's access of the next cycle, which each requester gives from its next-state logic. The gates pass exactly the edges of release 1.2 (design review S2).
+- RTL, hypothesis engines: the product and sum-of-squares units register their real products apart and add them in the accumulation, and the precoded Gram unit forms its mix in one sum. No stage was added, and every write-back leaves on the same cycle with the same value.
+- Verification: a planted registered rpt_ready fails the locked bench's backpressure run, and a look-ahead checker over every bench run fails on a look-ahead one cycle late. The lane-count runs at 3 to 6 lanes, the period check of the functional SDC and the power check of both bins run in ``make signoff``.
+- Release comparison: ``make check-release-views`` holds the LEF to release 1.2's byte for byte, holds each clock's mean register arrival within 5 ps of release 1.2's, lists the port arcs that moved and gives the modem's margins at the functional SDC's period.
+
+For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.2. The hand-off views carry the functional SDC of each bin. The mean clock arrival of core_clk's registers moved by +1.3 ps at SS and +0.5 ps at FF, and every margin of the modem stays positive at 833 ps at the clocking of release 1.2, so the fast bin adds no condition at the modem. One idle copy draws 2.78 mW at SS in the base bin as the modem sees it, standard cells and the SRAMs' Liberty power together, where release 1.2 drew 2.46 mW (integration notes, "Speed bins" and "Power").
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 from its release run r20, release 1.3 from run r23. SRAM figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (r20), 941 ps
+     - 1.3 (r23), fast bin, 833 ps
+     - 1.3 (r23), base bin, 941 ps
+   * - setup slack at SS, functional mode
+     - +22.3 ps
+     - +8.8 ps
+     - met, the same paths with 108 ps more
+   * - hold slack at FF
+     - +12.7 ps
+     - +12.8 ps
+     - +12.8 ps
+   * - standard cells at idle, SS
+     - 1.684 mW (10.0% of full load)
+     - 2.017 mW (10.3%), limit 15%
+     - 2.002 mW (11.4%), limit 13.5%
+   * - standard cells at full load, SS
+     - 16.872 mW
+     - 19.631 mW
+     - 17.539 mW (3.9% more), limit 10% more
+   * - one report per slot, SS
+     - 42.1% of full load
+     - 38.6%
+     - 43.0%
+   * - idle and one report per slot, TT
+     - 2.1%, 37.0%
+     - 2.0%, 33.0%
+     - 2.2%, 37.1%
+   * - idle leakage, SS
+     - 1.512 mW
+     - 1.845 mW
+     - 1.845 mW
+   * - SRAMs' Liberty power at idle
+     - 0.773 mW, all leakage
+     - 0.773 mW, all leakage
+     - 0.773 mW, all leakage
+   * - report time
+     - 47,373 cycles
+     - 47,373 cycles (39.5 us), limit 49,000
+     - 47,373 cycles (44.6 us)
+   * - SLVT share
+     - 6.81% (7,954 cells)
+     - 8.42% (10,246 cells)
+     - the same database
+   * - gated flops
+     - 99.20% (14,623 of 14,741)
+     - 99.22% (15,052 of 15,170)
+     - the same database
+   * - mean clock arrival of core_clk's registers
+     - 280.8 ps at SS, 171.6 ps at FF
+     - 282.1 ps at SS, 172.1 ps at FF
+     - the same database
+   * - SRAM gate enables, least gating setup at SS
+     - +20.0 ps at 941 ps
+     - +239.5 ps
+     - more
+   * - timing models' minimum period of core_clk
+     - 921.1 ps at SS, 541.9 ps at FF
+     - 814.5 ps at SS, 479.5 ps at FF
+     - the same models
+   * - synthesized cells and registers
+     - 99,112 and 14,741
+     - 103,453 and 15,170
+     - the same database
+   * - LEF
+     - release 1.1's byte for byte
+     - release 1.2's byte for byte
+     - the same
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+- Sign-off's rtl check failed in run r23: its second, optimised reading of the RTL names each register of an unpacked array by flat bit index, so 594 registers of the netlist found no partner, and every difference it reports comes through them. The equivalence checker proves the final netlist equal to the RTL. It stands in the pending list with a reason that starts with 'tool:'.
+- The worst setup path of the fast bin is rpt_ready into the report registers, at +8.8 ps, with a hold buffer of 66 ps at SS in its tree that the flow's hold margin put there (run r22).
+- The precoded Gram unit's rank-1 rounding constant is caught only by the hypothesis array's unit bench, and 21 of 34 single-term edits of the SRAM look-ahead logic pass every bench run, because other terms decide the result in every reachable state.
+- Mutant survivors 18, 22 and 23 stand in arithmetic and dispatch logic.
+- The modem is told a mean register arrival that counts from the ideal edge at the core_clk port, so it includes the SDC's driving cell on the clock pin's net, 5.3 to 7.6 ps at SS on this database (integration notes, "Clocks").
+
+Building releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built and signed off from a clean checkout of commit 9d40bd0 with ``make signoff SIGNOFF_ARGS=--record``, as run r20 did. Release 1.1, with release 1.0, is built and signed off from a clean checkout of commit 10dd3fc with the same command, and release 1.0 alone from commit ba25878.
+
 Release 1.2
 -----------
 

@@ -1,69 +1,78 @@
 # csi_engine
 
-csi_engine is the interference-aware rank and CQI engine of the Currawong-CSI 5G handset modem. It takes interference residuals and channel estimates for up to 256 resource groups from the channel estimator, Cholesky-factors and whitens them, evaluates 32 rank and precoder hypotheses with an MMSE-IRC receiver model, and sends one CSI report (rank, precoder, wideband CQI and 16 subband CQIs) to the CSI encoder. It is a flat ASAP7 hard block of 222.372 x 185.220 um with six single-port SRAMs and three MAC lanes, clocked by core_clk at 1.0625 GHz (941 ps) and by cfg_clk at 250 MHz for its register port. The modem carries two instances.
+csi_engine is the interference-aware rank and CQI engine of the Currawong-CSI 5G handset modem. It takes interference residuals and channel estimates for up to 256 resource groups from the channel estimator, Cholesky-factors and whitens them, evaluates 32 rank and precoder hypotheses with an MMSE-IRC receiver model, and sends one CSI report (rank, precoder, wideband CQI and 16 subband CQIs) to the CSI encoder. It is a flat ASAP7 hard block of 222.372 x 185.220 um with six single-port SRAMs and three MAC lanes, and a register port on cfg_clk at 250 MHz. The modem carries two instances.
 
-Release 1.2 is the current release. A root clock gate by the core_clk pin stops the whole core tree while the engine is idle, with a small always-on set that wakes it, and the SRAM clock gates of release 1.1 are now in the RTL. It is a new synthesis and layout in the same outline, with the same pins and the LEF of release 1.1 byte for byte. One copy's standard cells draw 1.684 mW at idle at SS, where release 1.1 drew 2.431 mW.
+Release 1.3 is the current release. One database serves two speed bins: the fast bin runs core_clk at 1.2 GHz (833 ps), and the base bin at the requirements' 1.0625 GHz (941 ps), where every target of the requirements is met. It is a new synthesis and layout of release 1.2's block, aimed at 833 ps, in the same outline with the same pins and the LEF of release 1.2 byte for byte. The report link's select, the SRAM gates' enables and the hypothesis engines' products were restructured for the shorter period, with no cycle added anywhere.
 
-![routed csi_engine, release 1.2, the database of runs r19 and r20](doc/images/csi_engine_routed.png)
+![routed csi_engine, release 1.3, the database of run r23](doc/images/csi_engine_routed.png)
 
 ## Targets and results
 
-Every figure below comes from run r20, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 9d40bd0 beside the locked files (runs/r20_release_1_2.rst, excerpt in signoff/excerpts/r20_release_run.txt). That run read SIGNOFF PASS with 29 checks, its lock check passing beside the locked files, and every project check that `make signoff` runs passed. It rebuilt the database of the first release run of 1.2, r19 on commit eb9d38c, byte for byte, and wrote its timing models anew. The figures of releases 1.0 and 1.1 are in doc/release_notes.rst.
+Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit b573e5d beside the locked files (runs/r23_release_1_3.rst, excerpt in signoff/excerpts/r23_release_run.txt). That run read SIGNOFF FAIL on one check, rtl, whose cause lies in the sign-off command's reading of the RTL (see Status), with its 28 other checks passing and its lock check passing beside the locked files, and every project check that `make signoff` runs passed. Its database is layout L4 of run r22 byte for byte. The fast bin is judged with the functional SDC at 833 ps, the base bin's power on the same database with the workload run at 941 ps. The figures of releases 1.0 to 1.2 are in doc/release_notes.rst.
 
-| target (specification) | limit | release 1.2, r20 | checked by |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 941 ps, 28 ps uncertainty (cfg_clk 4.0 ns, 120 ps) | +22.3 ps functional, +742.0 ps scan shift | sign-off slack |
-| hold at FF and SS | 8 ps uncertainty | +12.7 ps at FF, +35.0 ps at SS | sign-off slack |
-| port budgets | est\_ 425 ps, rpt\_ 520 ps, cfg\_ 1.6 ns, shift 3 ns | met in both modes | sign-off slack, constrained |
-| skew at port registers | 47 ps on core_clk | est\_ 27.9 ps, rpt\_ 8.3 ps, scan 28.2 ps after the tree; sign-off 8.8 ps | check-port-skew, sign-off clocks |
-| report time, 256 groups, 32 hypotheses | 160,000 / MAC_LANES cycles (53,333 at 3); 49,000 for 1.2 | 47,373 cycles, 142,119 lane cycles | sign-off bench, goals |
-| size | 200,000 cells (locked) | 99,106 cells from synthesis, 14,741 registers | sign-off size |
-| outline | 1.2:1 at 54% starting utilization, frozen at 41,188 um2 | 222.372 x 185.220 um, 53.97% | check-utilization, floorplan check |
-| keep-out | south-east square, a quarter of the east edge, no cells, no M1 to M4 | 46.32 um, no cell, blocked on M1 to M4, open in the LEF, as in 1.1 | floorplan check, check-abstract |
-| pins and layers | est\_ west, rpt\_ and cfg\_ north; signals M1 to M7, power M8 and M9 | the pins of 1.1, the LEF the same as 1.1's byte for byte | floorplan check, check-release-views, sign-off routing |
-| static IR drop | 3% per rail | 1.05% (6.6 mV) at SS | sign-off ir |
-| SLVT share | 35% of cells | 6.81% | check-vt |
-| gated flops | 92% | 99.20% (14,623 of 14,741) | check-gating |
-| idle power, standard cells | 15% of full load; at most 1.70 mW for 1.2 | **1.684 mW**, 10.0% of full load at SS (1.1: 2.431 mW), 2.1% at TT | check-power |
-| full-load power, standard cells | at most 2% above 1.1's 16.631 mW | 16.872 mW at SS (1.4% more) | check-power |
-| one report per 125 us slot | 50% of full load | 42.1% at SS, 37.0% at TT | check-power |
-| SRAMs at idle | their Liberty power no more than their leakage | 0.773 mW, all leakage | check-power |
-| SRAM clock slew | 60 ps | at most 23.0 ps at SS | sram-clock-report, sign-off clocks |
-| factor recurrence | 7 cycles | 7 cycles | check-recurrence |
-| DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule (the deck ran on 88 of 437 windows); LVS passes, with the GDS's metal traced to the cells' pins, since the kit has no device-level deck | sign-off drc, lvs |
-| scan | full scan, shift at 100 MHz | 16 chains, 14,741 flops, every chain flushed | scan-check, sign-off slack |
-| port arcs against 1.1 | arcs moved by more than 2 ps listed; mean port-register arrival within 10 ps, else re-balance stated | 2,186 arcs moved, listed by group in the integration notes; mean arrival +23.1 ps (est\_) and +19.1 ps (rpt\_) at SS, +13.2 and +11.4 ps at FF, so the modem's re-balance is a condition of the hand-off | check-release-views |
-| views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc of both models within 1.0 ps at SS and 0.91 ps at FF (r19's models missed by up to 9.7 ps on rpt_ready, see Status) | check-views |
-| equivalence | the netlist equals the RTL | proved by the equivalence checker (124 s); sign-off's equiv passes, and its rtl check passes with 1,505 of 45,040 compare points resting on random cycles | equivalence, sign-off equiv and rtl |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r20 |
+| target (specification) | limit | fast bin, 833 ps (r23) | base bin, 941 ps (r23) | checked by |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV | 28 ps uncertainty; core_clk 833 ps in the fast bin, 941 ps (the requirements') in the base bin; cfg_clk 4.0 ns, 120 ps | +8.8 ps functional (rpt_ready to the report registers), +626.8 ps scan shift | met: the same paths with 108 ps more | sign-off slack at 833 ps |
+| hold at FF and SS | 8 ps uncertainty | +12.8 ps at FF, +30.2 ps at SS | the same, hold does not depend on the period | sign-off slack |
+| port budgets | est\_ 425 ps, rpt\_ 520 ps, cfg\_ 1.6 ns as absolute delays, shift 3 ns | met in both modes | met, the same absolute budgets | sign-off slack, constrained; check-period |
+| skew at port registers | 5% of the period or 30 ps: 41.7 ps at 833 ps | est\_ 16.4 ps, rpt\_ 3.1 ps, scan 21.6 ps after the tree; sign-off 10.7 ps | within 47 ps | check-port-skew, sign-off clocks |
+| report time, 256 groups, 32 hypotheses | 160,000 / MAC_LANES cycles; 49,000 at 3 lanes for 1.3 | 47,373 cycles at 3 lanes (39.5 us); 33,023, 28,890 and 26,244 at 4, 5 and 6 lanes | 47,373 cycles (44.6 us) | sign-off bench and goals, check-lanes |
+| size | 200,000 cells (locked) | 103,453 cells from synthesis, 15,170 registers | the same database | sign-off size |
+| outline | 1.2:1 at 54% starting utilization, frozen at 41,188 um2 | 222.372 x 185.220 um, 55.14% starting utilization inside the frozen outline | the same | check-utilization, floorplan check |
+| keep-out | south-east square, a quarter of the east edge, no cells, no M1 to M4 | 46.32 um, no cell, blocked on M1 to M4, open in the LEF, as in 1.2 | the same | floorplan check, check-abstract |
+| pins and layers | est\_ west, rpt\_ and cfg\_ north; signals M1 to M7, power M8 and M9 | the pins of 1.2, the LEF the same as 1.2's byte for byte | the same | floorplan check, check-release-views, sign-off routing |
+| static IR drop | 3% per rail | 1.15% (7.2 mV) on VDD and 1.07% on VSS at SS, at the fast bin's power | lower, at less power | sign-off ir |
+| SLVT share | 35% of cells | 8.42% (10,246 of 121,654) | the same | check-vt |
+| gated flops | 92% | 99.22% (15,052 of 15,170) | the same | check-gating |
+| idle power, standard cells | 15% of full load; the base bin at most 13.5% | 2.017 mW, 10.3% of full load at SS (2.0% at TT) | **2.002 mW, 11.4%** of full load at SS (release 1.2: 1.684 mW, 10.0%), 2.2% at TT | check-power-fast, check-power-base |
+| full-load power, standard cells | the base bin at most 10% above 1.2's 16.872 mW (18.559 mW) | 19.631 mW at SS | **17.539 mW** at SS (3.9% more than 1.2) | check-power-fast, check-power-base |
+| one report per 125 us slot | 50% of full load | 38.6% at SS, 33.0% at TT | 43.0% at SS, 37.1% at TT | check-power-fast, check-power-base |
+| SRAMs at idle | their Liberty power no more than their leakage | 0.773 mW, all leakage | 0.773 mW, all leakage | check-power |
+| SRAM clock slew | 60 ps | at most 23.4 ps at SS | the same | sram-clock-report, sign-off clocks |
+| SRAM gate enables | gating setup at 833 ps | 239.5 ps or more at SS (release 1.2: 20.0 ps at 941 ps) | more | sram-clock-report, sign-off slack |
+| factor recurrence | 7 cycles | 7 cycles | 7 cycles | check-recurrence |
+| DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule (the deck ran on 88 of 437 windows); LVS passes, with the GDS's metal traced to the cells' pins, since the kit has no device-level deck | the same GDS | sign-off drc, lvs |
+| scan | full scan, shift at 100 MHz | 16 chains, 15,170 flops, every chain flushed | the same | scan-check, sign-off slack |
+| port arcs against 1.2 | arcs moved by more than 2 ps listed; mean register arrival within 5 ps of 1.2's (280.8 ps at SS, 171.6 ps at FF) | 2,098 arcs moved by more than 2 ps (1,081 at SS, 1,017 at FF), listed by group in the integration notes; core_clk's mean register arrival 282.1 ps at SS (+1.3 ps) and 172.1 ps at FF (+0.5 ps), cfg_clk's -0.8 and -0.3 ps | the same arcs | check-release-views |
+| modem's margins | at the clocking that the integration notes state | every margin positive at 833 ps: the least are rpt_ready's setup, 54.8 ps at SS, and the rpt\_ outputs' hold, 41.0 ps at FF | every margin positive: rpt_ready's setup 162.8 ps at SS, rpt\_ outputs' hold 41.0 ps at FF | check-release-views (scripts/modem_margins.py) |
+| views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc of both models within 0.71 ps of the block | the base bin's SDC is the fast bin's with the period at 941 ps | check-views, check-period |
+| equivalence | the netlist equals the RTL | proved by the equivalence checker; sign-off's equiv passes, and its rtl check fails to pair 594 registers of unpacked arrays after it re-read the RTL (see Status); the equivalence checker proves the final netlist equal to the RTL | the same netlist | equivalence, sign-off equiv and rtl |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl alone, 28 checks passing, with the functional SDC at 833 ps; not signed off | | r23 |
 
 Power, the static drop, the timing of paths through the SRAMs and the SRAM clock arrivals rest on the SRAMs' typical-only views, and the drop also on the requirements' estimated SRAM power, so those figures are estimates.
 
 ## Status
 
-Signed off: run r20 read SIGNOFF PASS on commit 9d40bd0 for release 1.2, with lock passing beside the locked files, and every project check of the release passed in the same run: scan shift, the four-state reset check on the RTL and the netlists, equivalence, the target checks, the view comparison, the release comparison with 1.1, the report gate, root gate and SRAM gate checks and the idle bench. `make signoff` ended with exit 0.
+Not signed off. Release run r23 on commit b573e5d read SIGNOFF FAIL with the functional SDC at 833 ps: 28 checks passed, lock among them beside the locked files, and one failed, rtl. Every project check of the release passed in the same run: scan shift, the four-state reset check on the RTL and the netlists, equivalence, the target checks with the period check and both power bins, the lane-count runs, the view comparison, the release comparison with 1.2 and the modem's margins, the report link, report gate, root gate and SRAM gate checks and the idle bench. `make signoff` ended with exit 2 because of the rtl check.
 
-The first release run of 1.2, r19 on commit eb9d38c, read SIGNOFF PASS on the same database but failed the view comparison on rpt_ready's model arcs. The cause was the layout tool's timer, which by default times a gate's inputs that carry one signal as switching together, where sign-off's timer times them one by one; the models are now written the second way (tools/README.rst, "Known differences").
+The rtl check read the RTL a second time in an optimised form, which release 1.2's run r20 did not do, and that read names each register of an unpacked array by its flat bit index where the netlist keeps the array index. 594 registers of the netlist, the MAC lanes' products, the factor unit's reduced reciprocals and the engines' slot ranks, found no partner, and the check's own note traces every difference that it reports through them. The MAC lanes' RTL is that of release 1.2, whose registers r20 paired. The equivalence checker proves r23's final netlist equal to the RTL (81 s), sign-off's equiv proves it equal to the synthesized netlist, and gatesim passes on both netlists. The item stands in signoff/pending with a reason that starts with 'tool:', and the equivalence checker's proof stands in for it.
 
-Commits after 9d40bd0 change only the documents, the run records, the excerpt and the table of runs.
+Commits after b573e5d change only the documents, the run records, the excerpt, the pending list and the table of runs.
 
 Closed:
-- Release 1.2: the root clock gate with its always-on wake logic, and the SRAM clock gates in the RTL (design review P1, P2). Idle standard-cell power falls from 2.431 to 1.684 mW at SS, within the 1.70 mW target, and full load rises by 1.4%, within 2%.
-- The clock tree stage places the root gate by the pin and the SRAM gates at their pins, feeds the root gate from the root buffer, and keeps clock gates off SLVT. The floorplan draws the pins of release 1.1, and the LEF is 1.1's byte for byte.
-- The tests of the change, outside the locked testbench: the root and SRAM gate checkers and the idle bench as extra benches of sign-off, each failing on its planted fault (root_enable_stuck, sram_gate_open, root_wake_no_startup), and the report gate checker counted on the free clock.
-- The view comparison: both timing models lie within 2 ps of the block on every port arc, rpt_ready's included (run r20).
-- The specification, the interface specification, the integration notes, the design review record (P1 to P4) and the release notes for 1.2 (doc/).
+- Release 1.3: the block closes at 833 ps with the functional SDC's period set once and the port budgets held absolute. Release 1.2's database, built for 941 ps, missed 833 ps by 89.6 ps before its threshold swap (run r21). Synthesis and layout aimed at 833 ps met it with the RTL of 1.2 (run r22, L1), and the RTL changes of the plan took the routed block from +1.2 to +3.4 ps and the SLVT share after the swap from 11.7% to 8.4% (L1 to L4).
+- The report link (design review S1): rpt_ready stays unregistered and meets one 2:1 multiplexer a bit, and each rpt\_ port has a register of its own. A planted registered rpt_ready fails the locked bench's backpressure run.
+- The SRAM gates (S2): each gate takes a registered look-ahead of its macro's access, with 239.5 ps or more of gating setup at SS. A checker over every bench run holds the look-ahead to each cycle's access and fails on a look-ahead one cycle late.
+- The hypothesis engines: products and squares registered apart and added in the accumulation, the G_eff mix in one sum, with no stage added and the write-back on the same cycle.
+- The base bin on the same database (S4): idle 11.4% of full load at SS against 13.5%, full load 3.9% above release 1.2 against 10%, one report per slot 43.0%.
+- The port clocking (S3): core_clk's mean register arrival within 1.3 ps of release 1.2's at SS and FF, and every modem margin positive at 833 ps at the clocking that the integration notes state, so the fast bin adds no condition at the modem.
+- The checks of the release, outside the locked testbench: the lane-count runs at 3 to 6 lanes, the period check of the functional SDC and of the base bin's, the power check of both bins, and the release comparison against release 1.2 with the modem's margins. Each was seen failing on bad inputs: the lane, period and power checks by tests/targets_on_bad_inputs.sh, the comparison and the margin script by hand (runs/targets_on_bad_inputs.rst).
+- Corrections: the specification's unit row of the covariance working set gives eight entries a set, and the release 1.1 sign-off excerpt no longer quotes lock lines that name a folder outside the repository.
+- The specification, the integration notes, the design review record (S1 to S4, and Q1 to Q4 of the withdrawn area plan) and the release notes for 1.3 (doc/).
 
 Open:
-- The port registers take the clock 19 to 23 ps later at SS and 11 to 13 ps later at FF than in release 1.1, beyond the tree's aim of 10 ps, because the root gate stands after the root buffer on top of 1.1's tree. The modem's re-balance of its clock branches is a condition of the hand-off, with every moved arc given by group in the integration notes (design review P4). It stands in signoff/pending.
-- Leakage fell by 0.024 mW against the plan's aim of 0.15 mW (P3). RTL changes at the largest SLVT groups were measured and not taken, since the flow's scatter hides their gain (run r18). The idle target is met with 0.016 mW of margin. It stands in signoff/pending.
-- The SRAM gates' enables have 20.0 ps of setup slack at SS at the least, since the tree left the gates at ICGx1 and ICGx2 with a buffer after each.
-- Mutant survivors 19, 22 and 23 stand in arithmetic and dispatch logic that release 1.2 did not change.
+- Sign-off's rtl check, as above. It stands in signoff/pending.
+- The worst setup path of the fast bin is rpt_ready into the report registers, at +8.8 ps. Its buffer tree carries a hold buffer of 66 ps at SS, which the repair put in for the FF hold check at the flow's 15 ps margin (run r22).
+- The precoded Gram unit's rank-1 rounding constant is caught by the hypothesis array's unit bench (173 failures when it is removed) but by no run of the locked bench, in release 1.2's RTL as in 1.3's.
+- Of 34 single-term edits of the SRAM look-ahead logic, 21 pass every bench run, because in every reachable state another term decides the result. The terms were kept, since the look-ahead is then exact by each unit's own next-state logic and not by cross-unit invariants, but a mutant there cannot be caught.
+- Mutant survivors 18, 22 and 23 stand in arithmetic and dispatch logic (18 is release 1.2's survivor 19 under the new draw).
+- The view comparison's reader keeps the last of two lines that give one arc, so a duplicated arc in a port file is not caught.
+- `make -n signoff` starts the sign-off command, since its recipe line also calls make.
 - The block has about twice the planned 52,000 cells (R19), within the locked limit of 200,000. Accuracy limits of the arithmetic stand in the specification (R17, R21).
 
 ## Releases
 
-Release 1.2 (this README) is the database of commit 9d40bd0, judged by run r20, which is r19's database on commit eb9d38c byte for byte with new timing models. Release 1.1 is the ECO database of commit 10dd3fc (run r16) and release 1.0 the database of commit ba25878 (run r14). A clean checkout of commit 10dd3fc builds both with `make signoff SIGNOFF_ARGS=--record`, or their views alone with `make gds views` and `make eco-views`, which run r17 did again for this release. doc/release_notes.rst gives each release's contents, limits, open items and figures. `make views` builds the 1.2 views under build/csi_engine/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes). The integration notes give each view's corner, parasitics and check.
+Release 1.3 (this README) is the database of commit b573e5d, judged by run r23. Release 1.2 is the database of commit 9d40bd0 (run r20), release 1.1 the ECO database of commit 10dd3fc (run r16) and release 1.0 the database of commit ba25878 (run r14). A clean checkout of commit 9d40bd0 builds and signs off release 1.2 with `make signoff SIGNOFF_ARGS=--record`, and one of commit 10dd3fc builds releases 1.0 and 1.1 with the same command. doc/release_notes.rst gives each release's contents, limits, open items and figures. `make views` builds the 1.3 views under build/csi_engine/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF, the functional SDC of each bin and the scan shift SDC). The integration notes give each view's corner, parasitics and check.
 
 ## Building
 
@@ -71,7 +80,7 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (884 s in a clean clone here) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (1,082 s for .ci/run in a clean clone of commit 8bb9b13 here, beside a release run) |
 | `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (2 hours 2 minutes in run r20, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make vt` | the flow by stage |
@@ -79,8 +88,9 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 | `make check-period` | the functional SDC's period, port budgets, uncertainty and derates, and the base bin's SDC against it |
 | `make check-power-fast`, `make check-power-base` | idle, full-load and one-report-per-slot power of the fast bin (833 ps) and of the base bin (941 ps) |
 | `make check-lanes` | the workload's report time at 3 to 6 lanes |
-| `make check-views`, `make check-release-views` | the LEF and Liberty models against the routed block, and against release 1.1's views |
-| `make check-root-gate`, `make check-sram-gates`, `make check-idle-wake`, `make check-report-gate` | the root gate over the workload, the SRAM gates over every bench run, the idle bench, and the report controller's gate |
+| `make check-views`, `make check-release-views` | the LEF and Liberty models against the routed block, and the LEF, port arcs, clock arrivals and the modem's margins against release 1.2's views |
+| `make check-root-gate`, `make check-sram-gates`, `make check-idle-wake`, `make check-report-gate`, `make check-report-link` | the root gate over the workload, the SRAM gates and their look-ahead enables over every bench run, the idle bench, the report controller's gate, and the report link under backpressure |
+| `make period-study` | a stage's database timed against the functional SDC by unit, check kind and register bank |
 | `make sram-clock-report`, `make power-breakdown` | each SRAM macro's clock and enable figures, and the idle power by class, threshold and unit (`POWER_BIN=base` for the base bin) |
 | `make picture`, `make picture-routed` | layout pictures |
 
@@ -93,8 +103,8 @@ The test command is `make ci`. CI runs it as `make -k ci` through `.ci/run`.
 | rtl/ | the RTL, one module per file; csi_engine.sv is the top |
 | tb/ | the top-level testbench, the four-state reset check, the scan shift bench and the simulation models of the clock gates and SRAMs |
 | model/ | the bit-exact reference model, its tests, and the generators of the RTL tables and the test cases |
-| tests/ | test cases (tests/cases, generated by model/make_cases.py), unit benches, the idle bench, checkers bound into the bench, planted faults, the floorplan check, and release 1.1's views as fixtures |
-| constraints/ | SDC of the functional and scan shift modes |
+| tests/ | test cases (tests/cases, generated by model/make_cases.py), unit benches, the idle bench, checkers bound into the bench, planted faults, the floorplan check, and release 1.1's and 1.2's views as fixtures |
+| constraints/ | SDC of the functional and scan shift modes; the functional SDC sets the fast bin's period, and make writes the base bin's from it |
 | flow/ | the layout stages, from floorplan to the routed database, the threshold swap and the views, and the pin file |
 | scripts/ | the target checks, the power breakdown, the view comparisons and the pin file's generator |
 | tools/ | the tool commands, the synthesis scripts and the tool versions |
