@@ -8,7 +8,7 @@ Release 1.3 is the current release. One database serves two speed bins: the fast
 
 ## Targets and results
 
-Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit b573e5d beside the locked files (runs/r23_release_1_3.rst, excerpt in signoff/excerpts/r23_release_run.txt). That run read SIGNOFF FAIL on one check, rtl, whose cause lies in the sign-off command's reading of the RTL (see Status), with its 28 other checks passing and its lock check passing beside the locked files, and every project check that `make signoff` runs passed. Its database is layout L4 of run r22 byte for byte. The fast bin is judged with the functional SDC at 833 ps, the base bin's power on the same database with the workload run at 941 ps. The figures of releases 1.0 to 1.2 are in doc/release_notes.rst.
+Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit b573e5d beside the locked files (runs/r23_release_1_3.rst, excerpt in signoff/excerpts/r23_release_run.txt). That run read SIGNOFF FAIL on one check, rtl, which failed on registers that its second reading of the RTL named apart from the netlist (see Status), with its 28 other checks passing and its lock check passing beside the locked files, and every project check that `make signoff` runs passed. Its database is layout L4 of run r22 byte for byte. The fast bin is judged with the functional SDC at 833 ps, the base bin's power on the same database with the workload run at 941 ps. The figures of releases 1.0 to 1.2 are in doc/release_notes.rst.
 
 | target (specification) | limit | fast bin, 833 ps (r23) | base bin, 941 ps (r23) | checked by |
 |---|---|---|---|---|
