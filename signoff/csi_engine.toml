@@ -1,5 +1,10 @@
 include = "signoff/csi_engine.limits.toml"
 design = "design.json"
+# Every tool time-out three times over. In release run r23, under the load of the whole run, the rtl
+# check left its first reading of the RTL after 85 minutes for a second one that pairs no register of
+# an unpacked array, and failed. Run alone with this setting on the same database it kept to the first
+# reading and passed (run r24).
+patience = 3
 
 [files]
 synth = "build/csi_engine/synth.v"
