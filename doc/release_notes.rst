@@ -4,7 +4,7 @@ csi_engine release notes
 Release 1.3
 -----------
 
-Release 1.3 closes the block of release 1.2, in the same outline with the same pins and LEF, at core_clk 1.2 GHz (833 ps) at SS with 5% OCV, so that one database serves two speed bins. The fast bin runs core_clk at 833 ps, and the base bin at the requirements' 941 ps, where every target of the requirements is still met. It is the database of commit b573e5d, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r23, beside the locked files. That run read SIGNOFF FAIL on sign-off's rtl check alone, whose second reading of the RTL named the registers of unpacked arrays apart from the netlist's, with every other check and every project check passing, so release 1.3 is not signed off (README, "Status"). Its figures stand in the README's table and in the run records of r21 to r23.
+Release 1.3 closes the block of release 1.2, in the same outline with the same pins and LEF, at core_clk 1.2 GHz (833 ps) at SS with 5% OCV, so that one database serves two speed bins. The fast bin runs core_clk at 833 ps, and the base bin at the requirements' 941 ps, where every target of the requirements is still met. It is the database of commit b573e5d, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r23, beside the locked files. That run read SIGNOFF FAIL on sign-off's rtl check alone, whose second reading of the RTL named the registers of unpacked arrays apart from the netlist's, with every other check and every project check passing, so release 1.3 is not signed off (README, "Status"). The rtl check passed on the same database when run alone with every time-out tripled (run r24). Its figures stand in the README's table and in the run records of r21 to r23.
 
 What changed
 ~~~~~~~~~~~~
@@ -99,7 +99,7 @@ Release 1.2 from its release run r20, release 1.3 from run r23. SRAM figures res
 Open items of 1.3
 ~~~~~~~~~~~~~~~~~
 
-- Sign-off's rtl check failed in run r23: its second, optimised reading of the RTL names each register of an unpacked array by flat bit index, so 594 registers of the netlist found no partner, and every difference it reports comes through them. The equivalence checker proves the final netlist equal to the RTL. It stands in the pending list with a reason that starts with 'tool:'.
+- Sign-off's rtl check failed in run r23: after about 85 minutes under the whole run's load it left its first reading of the RTL for a second, optimised one, which names each register of an unpacked array by flat bit index, so 594 registers of the netlist found no partner. Run alone on the same database with patience = 3 it passed (run r24), and the configuration now sets that. The equivalence checker proves the final netlist equal to the RTL. It stands in the pending list until a whole release run passes it.
 - The worst setup path of the fast bin is rpt_ready into the report registers, at +8.8 ps, with a hold buffer of 66 ps at SS in its tree that the flow's hold margin put there (run r22).
 - The precoded Gram unit's rank-1 rounding constant is caught only by the hypothesis array's unit bench, and 21 of 34 single-term edits of the SRAM look-ahead logic pass every bench run, because other terms decide the result in every reachable state.
 - Mutant survivors 18, 22 and 23 stand in arithmetic and dispatch logic.

@@ -24,9 +24,21 @@ The rtl check's lines:
          note: 594 registers of the final netlist have no partner: u_front.u_factor.g_rinv[0].reduced[0][0], ...
          note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
 
-The check's folder holds a first reading of the RTL (read_slang-written, dated when the check began) and a second, optimised one (read_slang-optimised, written about 85 minutes later), which r20's folder does not have. In the check's list of points not proved, the registers only in the netlist are the MAC lanes' products (408, named product[i][j]), the factor unit's reduced reciprocals (168) and the engines' slot ranks (18), and the registers only in the RTL are the same arrays named by flat bit index (product[0] to product[135] for each lane) beside the registers that synthesis drops, which r20 also listed. The MAC lanes' RTL is unchanged since release 1.2, whose run r20 paired these registers. We did not find why the check made its second reading.
+The check's folder holds a first reading of the RTL (read_slang-written, dated when the check began) and a second, optimised one (read_slang-optimised, written about 85 minutes later), which r20's folder does not have. In the check's list of points not proved, the registers only in the netlist are the MAC lanes' products (408, named product[i][j]), the factor unit's reduced reciprocals (168) and the engines' slot ranks (18), and the registers only in the RTL are the same arrays named by flat bit index (product[0] to product[135] for each lane) beside the registers that synthesis drops, which r20 also listed. The MAC lanes' RTL is unchanged since release 1.2, whose run r20 paired these registers. The first reading's comparison ran from the start of the check until the second reading, under the load of four sign-off jobs and the project's checks.
 
-The equivalence checker then proved r23's final netlist equal to the RTL, run by hand in the clone after the run (``make equivalence EQUIVALENCE_NETLIST=build/csi_engine/netlists/8_vt.v``, exit 0 after 81 s, registers not paired one to one, scan_en held at 0). With sign-off's equiv (final netlist equal to the synthesized one) and gatesim (the bench on both netlists) passing, the item stands in signoff/pending with a reason that starts with 'tool:'. A run with the arrays' registers listed under [[retimed]] was not made.
+The equivalence checker then proved r23's final netlist equal to the RTL, run by hand in the clone after the run (``make equivalence EQUIVALENCE_NETLIST=build/csi_engine/netlists/8_vt.v``, exit 0 after 81 s, registers not paired one to one, scan_en held at 0).
+
+After the run
+-------------
+
+Run r24 is ``signoff run --only rtl -j 4`` in r23's clone on r23's database, alone on the machine, with r23's configuration and ``patience = 3`` (every tool time-out tripled) at its head. The check made only its first reading of the RTL, paired the arrays' registers as r20 did, and passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2519 s
+         note: not a full proof: 1773 of 46324 compare points rest on 20000 random cycles (u_gram_store.g_wide.u_macro_1/ce_in, ...)
+
+The configuration now sets ``patience = 3``, and the rtl item stands in signoff/pending until a whole release run passes it. A run with the arrays' registers listed under [[retimed]] was not made, and r24 does not say whether the load or the time-out alone made r23's check move to its second reading.
 
 .. code-block:: text
 

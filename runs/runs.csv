@@ -27,3 +27,4 @@ r22 L2,e03a87e,3,threshold swap,6.3 (flow),0,13.3 (flow FF),,0,not run,103343,,2
 r22 L3,ff733b5,3,threshold swap,13.0 (flow),0,12.8 (flow FF),,0,not run,102107,,222.4 x 185.2,r22_release_1_3_layouts.rst
 r22 L4,a2cb779,3,threshold swap; views; project checks (release run r23 rebuilt it),2.9 (flow),0,13.1 (flow FF),,0,not run,103453,,222.4 x 185.2,r22_release_1_3_layouts.rst
 r23,b573e5d,3,release 1.3: GDS and views; SIGNOFF FAIL on rtl alone (listed as tool); every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r23_release_1_3.rst
+r24,b573e5d (r23's database),3,sign-off rtl alone with patience = 3: PASS 7 of 7,,,,,,,103447,,222.4 x 185.2,r23_release_1_3.rst

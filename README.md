@@ -36,8 +36,8 @@ Every figure below comes from run r23, `make signoff SIGNOFF_ARGS=--record` in a
 | port arcs against 1.2 | arcs moved by more than 2 ps listed; mean register arrival within 5 ps of 1.2's (280.8 ps at SS, 171.6 ps at FF) | 2,098 arcs moved by more than 2 ps (1,081 at SS, 1,017 at FF), listed by group in the integration notes; core_clk's mean register arrival 282.1 ps at SS (+1.3 ps) and 172.1 ps at FF (+0.5 ps), cfg_clk's -0.8 and -0.3 ps | the same arcs | check-release-views |
 | modem's margins | at the clocking that the integration notes state | every margin positive at 833 ps: the least are rpt_ready's setup, 54.8 ps at SS, and the rpt\_ outputs' hold, 41.0 ps at FF | every margin positive: rpt_ready's setup 162.8 ps at SS, rpt\_ outputs' hold 41.0 ps at FF | check-release-views (scripts/modem_margins.py) |
 | views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc of both models within 0.71 ps of the block | the base bin's SDC is the fast bin's with the period at 941 ps | check-views, check-period |
-| equivalence | the netlist equals the RTL | proved by the equivalence checker; sign-off's equiv passes, and its rtl check fails to pair 594 registers of unpacked arrays after it re-read the RTL (see Status); the equivalence checker proves the final netlist equal to the RTL | the same netlist | equivalence, sign-off equiv and rtl |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl alone, 28 checks passing, with the functional SDC at 833 ps; not signed off | | r23 |
+| equivalence | the netlist equals the RTL | proved by the equivalence checker; sign-off's equiv passes, and its rtl check failed in r23 after a second reading of the RTL and passed alone with patience = 3 (r24, 1,773 of 46,324 points on random cycles); the equivalence checker proves the final netlist equal to the RTL | the same netlist | equivalence, sign-off equiv and rtl |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl alone, 28 checks passing, with the functional SDC at 833 ps; not signed off. rtl passes alone on the same database with patience = 3 (run r24) | | r23, r24 |
 
 Power, the static drop, the timing of paths through the SRAMs and the SRAM clock arrivals rest on the SRAMs' typical-only views, and the drop also on the requirements' estimated SRAM power, so those figures are estimates.
 
@@ -45,9 +45,9 @@ Power, the static drop, the timing of paths through the SRAMs and the SRAM clock
 
 Not signed off. Release run r23 on commit b573e5d read SIGNOFF FAIL with the functional SDC at 833 ps: 28 checks passed, lock among them beside the locked files, and one failed, rtl. Every project check of the release passed in the same run: scan shift, the four-state reset check on the RTL and the netlists, equivalence, the target checks with the period check and both power bins, the lane-count runs, the view comparison, the release comparison with 1.2 and the modem's margins, the report link, report gate, root gate and SRAM gate checks and the idle bench. `make signoff` ended with exit 2 because of the rtl check.
 
-The rtl check read the RTL a second time in an optimised form, which release 1.2's run r20 did not do, and that read names each register of an unpacked array by its flat bit index where the netlist keeps the array index. 594 registers of the netlist, the MAC lanes' products, the factor unit's reduced reciprocals and the engines' slot ranks, found no partner, and the check's own note traces every difference that it reports through them. The MAC lanes' RTL is that of release 1.2, whose registers r20 paired. The equivalence checker proves r23's final netlist equal to the RTL (81 s), sign-off's equiv proves it equal to the synthesized netlist, and gatesim passes on both netlists. The item stands in signoff/pending with a reason that starts with 'tool:', and the equivalence checker's proof stands in for it.
+The rtl check left its first reading of the RTL after about 85 minutes, under the load of the whole run, for a second, optimised one that release 1.2's run r20 did not make. That reading names each register of an unpacked array by its flat bit index where the netlist keeps the array index, so 594 registers of the netlist (the MAC lanes' products, the factor unit's reduced reciprocals and the engines' slot ranks) found no partner, and the check's own note traces every difference that it reports through them. Run r24, the rtl check alone on r23's database with every time-out tripled (patience = 3), kept to the first reading and passed 7 of 7 items, with 1,773 of 46,324 compare points resting on random cycles (signoff/excerpts/r24_rtl_rerun.txt). The equivalence checker also proves r23's final netlist equal to the RTL (81 s). The sign-off configuration now sets patience = 3. The item stands in signoff/pending until a whole release run passes it.
 
-Commits after b573e5d change only the documents, the run records, the excerpt, the pending list and the table of runs.
+Commits after b573e5d change only the documents, the run records, the excerpts, the pending list, the table of runs, and patience in the sign-off configuration.
 
 Closed:
 - Release 1.3: the block closes at 833 ps with the functional SDC's period set once and the port budgets held absolute. Release 1.2's database, built for 941 ps, missed 833 ps by 89.6 ps before its threshold swap (run r21). Synthesis and layout aimed at 833 ps met it with the RTL of 1.2 (run r22, L1), and the RTL changes of the plan took the routed block from +1.2 to +3.4 ps and the SLVT share after the swap from 11.7% to 8.4% (L1 to L4).
@@ -61,7 +61,7 @@ Closed:
 - The specification, the integration notes, the design review record (S1 to S4, and Q1 to Q4 of the withdrawn area plan) and the release notes for 1.3 (doc/).
 
 Open:
-- Sign-off's rtl check, as above. It stands in signoff/pending.
+- Sign-off's rtl check, as above: it failed in the release run and passed alone in r24. It stands in signoff/pending until a whole release run with patience = 3 passes it.
 - The worst setup path of the fast bin is rpt_ready into the report registers, at +8.8 ps. Its buffer tree carries a hold buffer of 66 ps at SS, which the repair put in for the FF hold check at the flow's 15 ps margin (run r22).
 - The precoded Gram unit's rank-1 rounding constant is caught by the hypothesis array's unit bench (173 failures when it is removed) but by no run of the locked bench, in release 1.2's RTL as in 1.3's.
 - Of 34 single-term edits of the SRAM look-ahead logic, 21 pass every bench run, because in every reachable state another term decides the result. The terms were kept, since the look-ahead is then exact by each unit's own next-state logic and not by cross-unit invariants, but a mutant there cannot be caught.
