@@ -80,8 +80,8 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (1,082 s for .ci/run in a clean clone of commit 8bb9b13 here, beside a release run) |
-| `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (2 hours 2 minutes in run r20, on 8 threads and four sign-off jobs) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (963 s for .ci/run in a clean clone of commit f6edc1f here) |
+| `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (2 hours 13 minutes in run r23, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make vt` | the flow by stage |
 | `make check-targets` | the project's target checks: period and port budgets, SLVT and gating shares, factor recurrence, utilization, port skew, power of both bins |
