@@ -101,6 +101,16 @@ files = ["tb/csi_engine_tb_pkg.sv", "tests/idle/root_gate_monitor.sv", "tests/id
 plusargs = ["+test=idle_access", "+test=second_input", "+test=reset_wake", "+test=first_access"]
 timescale = "1ns/1ps"
 
+# Generated cases whose second factor column is scaled from a numerator below -16 over a pivot near
+# 16, in the real and in the imaginary part. C00 rounds down to 1 LSB and C10 and C20 round up to 1,
+# so the numerator falls below -16, as it does in no locked case. The value that it saturates to
+# reaches the report only here (survivor 18 of run r23, lane 2's constant -32768).
+[[extra_bench]]
+top = "survivor_cases_tb"
+files = ["tests/survivors/survivor_cases_tb.sv"]
+plusargs = ["+case=second_column"]
+timescale = "1ns/1ps"
+
 # FAULTS
 # Mutant 107, the root enable stuck at 1 and the SRAM gates held open, planted by hand. Sign-off runs
 # the extra benches above only inside its coverage and mutants checks, where a failing run is an error
