@@ -12,6 +12,7 @@ include tools/lanes.mk
 -include gate_checks.mk
 -include idle_checks.mk
 -include link_checks.mk
+-include survivor_checks.mk
 
 export DESIGN PLATFORM_DIR
 

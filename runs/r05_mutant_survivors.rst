@@ -26,3 +26,5 @@ The eight survivors were each traced through the RTL, and case column_saturation
      - The extra load happens only on an abort with a result waiting, and that result is dropped.
 
 The prover that would set aside mutants with no effect could not run: sign-off reports that it cannot model the design's inferred memories. After the case was added the check passed again (178 s), with the same draw, and coverage stood at 99.4% of lines and 98.3% of branches.
+
+Correction (release 1.3). The first row's reason holds for column 0 only. The numerator of column 1 can fall below -16 where rounding makes the covariance indefinite under a pivot near 1 LSB, and it then saturates on lane 2. The generated case second_column of the survivor cases reaches it, and ``make check-survivors`` fails on the fault second_column_saturation.

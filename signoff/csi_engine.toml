@@ -158,3 +158,11 @@ name = "registered_rpt_ready"
 patch = "tests/faults/registered_rpt_ready.patch"
 command = "make check-report-link"
 says = "REPORT_LINK FAIL"
+
+# Lane 2's saturated numerator of the second factor column at -24576, as mutant 18 of run r23 sets
+# it. The locked cases never saturate that numerator, so the survivor case alone shows it.
+[[fault]]
+name = "second_column_saturation"
+patch = "tests/faults/second_column_saturation.patch"
+command = "make check-survivors"
+says = "SURVIVOR FAIL"
