@@ -28,3 +28,6 @@ r22 L3,ff733b5,3,threshold swap,13.0 (flow),0,12.8 (flow FF),,0,not run,102107,,
 r22 L4,a2cb779,3,threshold swap; views; project checks (release run r23 rebuilt it),2.9 (flow),0,13.1 (flow FF),,0,not run,103453,,222.4 x 185.2,r22_release_1_3_layouts.rst
 r23,b573e5d,3,release 1.3: GDS and views; SIGNOFF FAIL on rtl alone (listed as tool); every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r23_release_1_3.rst
 r24,b573e5d (r23's database),3,sign-off rtl alone with patience = 3: PASS 7 of 7,,,,,,,103447,,222.4 x 185.2,r23_release_1_3.rst
+r25,df0ec81,3,release 1.3 with patience = 3: stopped after 18 minutes to take the survivor cases in,,,,,,,,,,r25_r27_release_1_3.rst
+r26,e7ac6e0,3,release 1.3 with the survivor cases: SIGNOFF FAIL on rtl alone (its pending row over a passing item); every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
+r27,c5547f6,3,release 1.3: GDS and views; SIGNOFF PASS; every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
