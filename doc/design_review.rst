@@ -293,3 +293,5 @@ The plan for closing the same database at 833 ps as a fast bin, with every targe
      - The leakage budget is 0.66 mW at SS, about 42,000 cells from RVT to LVT or 8,000 from LVT to SLVT.
      - The power check at 941 ps and the SLVT report.
      - closed: idle leakage rose by 0.333 mW at SS (1.845 against 1.512 mW), and the base bin's idle power is 11.4% of full load at 941 ps, full load 17.539 mW (3.9% above release 1.2); SLVT on 8.42% of the cells (r23)
+
+Release run r27 rebuilt r23's database byte for byte, gave each figure of the table again and read SIGNOFF PASS, so the release closes S1 to S4 with those figures.

@@ -178,6 +178,8 @@ Figures of this database
 
 We measured the figures of release 1.3 on the routed database of release run r23, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit b573e5d, and marked each with the run's name. That database is the layout L4 of commit a2cb779, which r23 rebuilt byte for byte (8_vt.def with the SHA-256 0de3249f678b3e9095deeef162656a960a4897020a83a2dea21e344d0282b85f in both). Release 1.2's figures, in the comparisons, are those of its release run r20 on commit 9d40bd0, whose database is that of run r19 byte for byte. Where we read them again from a database, we read r20's.
 
+Release 1.3 is signed off by release run r27, ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit c5547f6, which rebuilt r23's database byte for byte (the same SHA-256 of 8_vt.def), wrote the same views and printed the same figures in every project check. The figures marked r23 hold for r27's database as they stand. The sign-off figures of r27 are in signoff/excerpts/r27_release_run.txt.
+
 Pin map
 -------
 

@@ -4,7 +4,7 @@ csi_engine release notes
 Release 1.3
 -----------
 
-Release 1.3 closes the block of release 1.2, in the same outline with the same pins and LEF, at core_clk 1.2 GHz (833 ps) at SS with 5% OCV, so that one database serves two speed bins. The fast bin runs core_clk at 833 ps, and the base bin at the requirements' 941 ps, where every target of the requirements is still met. It is the database of commit b573e5d, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r23, beside the locked files. That run read SIGNOFF FAIL on sign-off's rtl check alone, whose second reading of the RTL named the registers of unpacked arrays apart from the netlist's, with every other check and every project check passing, so release 1.3 is not signed off (README, "Status"). The rtl check passed on the same database when run alone with every time-out tripled (run r24). Its figures stand in the README's table and in the run records of r21 to r23.
+Release 1.3 closes the block of release 1.2, in the same outline with the same pins and LEF, at core_clk 1.2 GHz (833 ps) at SS with 5% OCV, so that one database serves two speed bins. The fast bin runs core_clk at 833 ps, and the base bin at the requirements' 941 ps, where every target of the requirements is still met. It is the database of commit c5547f6, built and signed off by one ``make signoff`` run from a clean checkout of that commit, run r27, beside the locked files, which read SIGNOFF PASS with every project check passing. Runs r23 (commit b573e5d) and r26 (commit e7ac6e0) built the same database byte for byte and failed sign-off's rtl check alone, r23 on a second reading of the RTL that named the registers of unpacked arrays apart from the netlist's, and r26 on the pending row that r23's failure had left. Its figures stand in the README's table and in the run records of r21 to r27.
 
 What changed
 ~~~~~~~~~~~~
@@ -15,6 +15,8 @@ What changed
 - RTL, SRAM gates: each SRAM clock gate takes its enable from a register loaded with its macro's access of the next cycle, which each requester gives from its next-state logic. The gates pass exactly the edges of release 1.2 (design review S2).
 - RTL, hypothesis engines: the product and sum-of-squares units register their real products apart and add them in the accumulation, and the precoded Gram unit forms its mix in one sum. No stage was added, and every write-back leaves on the same cycle with the same value.
 - Verification: a planted registered rpt_ready fails the locked bench's backpressure run, and a look-ahead checker over every bench run fails on a look-ahead one cycle late. The lane-count runs at 3 to 6 lanes, the period check of the functional SDC and the power check of both bins run in ``make signoff``.
+- Verification: a generated case reaches lane 2's saturated numerator of the factor's second column, which no locked case reaches, and catches survivor 18 of the mutants check. Sign-off runs it as an extra bench, ``make check-survivors`` on the RTL, and a planted fault fails it.
+- Sign-off configuration: every tool time-out tripled (patience = 3), under which the rtl check keeps to its first reading of the RTL.
 - Release comparison: ``make check-release-views`` holds the LEF to release 1.2's byte for byte, holds each clock's mean register arrival within 5 ps of release 1.2's, lists the port arcs that moved and gives the modem's margins at the functional SDC's period.
 
 For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.2. The hand-off views carry the functional SDC of each bin. The mean clock arrival of core_clk's registers moved by +1.3 ps at SS and +0.5 ps at FF, and every margin of the modem stays positive at 833 ps at the clocking of release 1.2, so the fast bin adds no condition at the modem. One idle copy draws 2.78 mW at SS in the base bin as the modem sees it, standard cells and the SRAMs' Liberty power together, where release 1.2 drew 2.46 mW (integration notes, "Speed bins" and "Power").
@@ -22,15 +24,15 @@ For integration the pins, the floorplan, the keep-out and the LEF are those of r
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 from its release run r20, release 1.3 from run r23. SRAM figures rest on the macros' typical-only views and are estimates.
+Release 1.2 from its release run r20, release 1.3 from run r27. SRAM figures rest on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.2 (r20), 941 ps
-     - 1.3 (r23), fast bin, 833 ps
-     - 1.3 (r23), base bin, 941 ps
+     - 1.3 (r27), fast bin, 833 ps
+     - 1.3 (r27), base bin, 941 ps
    * - setup slack at SS, functional mode
      - +22.3 ps
      - +8.8 ps
@@ -99,10 +101,10 @@ Release 1.2 from its release run r20, release 1.3 from run r23. SRAM figures res
 Open items of 1.3
 ~~~~~~~~~~~~~~~~~
 
-- Sign-off's rtl check failed in run r23: after about 85 minutes under the whole run's load it left its first reading of the RTL for a second, optimised one, which names each register of an unpacked array by flat bit index, so 594 registers of the netlist found no partner. Run alone on the same database with patience = 3 it passed (run r24), and the configuration now sets that. The equivalence checker proves the final netlist equal to the RTL. It stands in the pending list until a whole release run passes it.
 - The worst setup path of the fast bin is rpt_ready into the report registers, at +8.8 ps, with a hold buffer of 66 ps at SS in its tree that the flow's hold margin put there (run r22).
 - The precoded Gram unit's rank-1 rounding constant is caught only by the hypothesis array's unit bench, and 21 of 34 single-term edits of the SRAM look-ahead logic pass every bench run, because other terms decide the result in every reachable state.
-- Mutant survivors 18, 22 and 23 stand in arithmetic and dispatch logic.
+- Mutant survivors 22 and 23 change no output in any reachable state, by an argument made from the RTL and not proved by a tool, and stay listed by the mutants check.
+- A Gram read granted in the cycle of an abort or of report_begin still raises gram_rvalid two cycles later. No word is taken from it, since no new grant can come within those cycles, but no check holds that timing.
 - The modem is told a mean register arrival that counts from the ideal edge at the core_clk port, so it includes the SDC's driving cell on the clock pin's net, 5.3 to 7.6 ps at SS on this database (integration notes, "Clocks").
 
 Building releases 1.0 to 1.2
