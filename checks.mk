@@ -156,10 +156,16 @@ SIGNOFF_JOBS ?= 4
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-lanes check-views \
                         check-release-views check-report-link check-survivors check-report-gate check-root-gate check-sram-gates check-idle-wake
 
+# Under make -n the second line only prints the sign-off command, because a line that names MAKE
+# runs even then.
+DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
-	@status=0; \
+	@$(if $(DRY_RUN),echo "signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)"; \
+	 echo "then make $(RELEASE_CHECK_TARGETS)"; exit 0;) \
+	status=0; \
 	signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    > build/signoff_$(DESIGN).log 2>&1 & run=$$!; \
 	failed=0; \
