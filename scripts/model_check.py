@@ -229,14 +229,17 @@ def read_ports(path):
             if words[0] == "left_out":
                 left_out = set(words[1:])
                 continue
-            if len(words) == 4 and words[3] == "none":
-                figures[(words[0], words[1], words[2])] = None
-                continue
-            if len(words) != 9:
+            if len(words) not in (4, 9) or (len(words) == 4 and words[3] != "none"):
                 fail(f"{path}: line not read: {line.strip()}")
-            port, kind, transition, clock, figure = words[:5]
+            arc = (words[0], words[1], words[2])
+            if arc in figures:
+                fail(f"{path}: arc {' '.join(arc)} given twice")
+            if len(words) == 4:
+                figures[arc] = None
+                continue
+            clock, figure = words[3:5]
             point = {words[5]: float(words[6]), words[7]: float(words[8])}
-            figures[(port, kind, transition)] = (clock, float(figure), point)
+            figures[arc] = (clock, float(figure), point)
     if not figures or left_out is None:
         fail(f"{path} holds no port or no list of the ports left out")
     return figures, left_out

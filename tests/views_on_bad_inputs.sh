@@ -66,6 +66,21 @@ print(f"damage: {target}: rpt_data[0] late cell_rise, {changed} values raised by
 open(target, "w").write("\n".join(lines))
 EOF
 
+# DAMAGE: ONE ARC OF THE BLOCK'S PORT FILE GIVEN TWICE
+# A copy of the first timed arc of rpt_data[0], its figure 5 ps larger, goes in above it, as two
+# readings merged into one file would leave it. A reader that keeps the last line would pass it.
+python3 - "$PORTS" "$OUT/arc_twice_ss.ports" <<'EOF' || exit 1
+import sys
+source, target = sys.argv[1], sys.argv[2]
+lines = open(source).read().split("\n")
+number = next(n for n, line in enumerate(lines) if line.split()[:1] == ["rpt_data[0]"] and len(line.split()) == 9)
+words = lines[number].split()
+words[4] = f"{float(words[4]) + 5.0:g}"
+lines.insert(number, " ".join(words))
+print(f"damage: {target}: '{lines[number]}' followed by '{lines[number + 1]}'")
+open(target, "w").write("\n".join(lines))
+EOF
+
 # RUNS
 passed=0
 failed=0
@@ -101,6 +116,9 @@ expect model_release_ss pass "" \
     python3 scripts/model_check.py --liberty "$LIB" --ports "$PORTS" --design csi_engine --corner ss --sdc "$SDC"
 expect model_arc_changed_ss fail "mismatch: rpt_data[0] late rise:" \
     python3 scripts/model_check.py --liberty "$OUT/arc_changed_ss.lib" --ports "$PORTS" --design csi_engine \
+    --corner ss --sdc "$SDC"
+expect model_arc_twice_ss fail "given twice" \
+    python3 scripts/model_check.py --liberty "$LIB" --ports "$OUT/arc_twice_ss.ports" --design csi_engine \
     --corner ss --sdc "$SDC"
 
 echo "$passed passed, $failed failed"
