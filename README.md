@@ -48,7 +48,7 @@ Signed off. Release run r27 on commit c5547f6 read SIGNOFF PASS with the functio
 
 The first release run, r23 on commit b573e5d, built the same database and failed sign-off's rtl check alone: under the whole run's load the check left its first reading of the RTL after about 85 minutes for a second one, which named the registers of unpacked arrays apart from the netlist. With every time-out tripled (patience = 3) the check kept to its first reading, alone on r23's database (run r24) and within whole runs r26 and r27. r26 failed only because the pending list still held the rtl row over an item that passed, and r27 ran without the row (runs/r25_r27_release_1_3.rst).
 
-Commits after c5547f6 change only the documents, the run records, the excerpts and the table of runs.
+Commits after c5547f6 change the documents, the run records, the excerpts and the table of runs, and three things outside the design: the port file reader of the view comparison fails on an arc given twice, `make -n signoff` no longer starts sign-off, and tools/README.rst gives the tool versions. Run r28 rebuilt the release database from commit c5547f6 byte for byte on a replaced machine, and the view checks passed on it with the new reader (runs/r28_rebuild_on_replaced_machine.rst). No whole sign-off has run on a commit after c5547f6.
 
 Closed:
 - Release 1.3: the block closes at 833 ps with the functional SDC's period set once and the port budgets held absolute. Release 1.2's database, built for 941 ps, missed 833 ps by 89.6 ps before its threshold swap (run r21). Synthesis and layout aimed at 833 ps met it with the RTL of 1.2 (run r22, L1), and the RTL changes of the plan took the routed block from +1.2 to +3.4 ps and the SLVT share after the swap from 11.7% to 8.4% (L1 to L4).
@@ -68,8 +68,6 @@ Open:
 - Of 34 single-term edits of the SRAM look-ahead logic, 21 pass every bench run, because in every reachable state another term decides the result. The terms were kept, since the look-ahead is then exact by each unit's own next-state logic and not by cross-unit invariants, but a mutant there cannot be caught.
 - Mutant survivors 22 and 23 of sign-off's mutants check stay listed as survivors, since no bench can catch them. Their equivalence rests on an argument made by reading the RTL, not on a proof by a tool. The rtl check's proof leaves 1,773 of 46,324 compare points on random cycles.
 - A Gram read granted in the cycle of an abort or of report_begin still raises gram_rvalid two cycles later, after the dispatch has stopped waiting for it. No new grant can come within those cycles, so no word is taken from it, but that rests on the dispatch's timing and no check holds it.
-- The view comparison's reader keeps the last of two lines that give one arc, so a duplicated arc in a port file is not caught.
-- `make -n signoff` starts the sign-off command, since its recipe line also calls make.
 - The block has about twice the planned 52,000 cells (R19), within the locked limit of 200,000. Accuracy limits of the arithmetic stand in the specification (R17, R21).
 
 ## Releases
