@@ -13,6 +13,7 @@ include tools/lanes.mk
 -include idle_checks.mk
 -include link_checks.mk
 -include survivor_checks.mk
+include gram_checks.mk
 
 export DESIGN PLATFORM_DIR
 

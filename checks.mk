@@ -83,7 +83,7 @@ equivalence: $(EQUIVALENCE_HINT_SYNTH) $(EQUIVALENCE_NETLIST)
 # CI
 # Every target runs, also after a failure, so that one run shows all that fails. Sign-off's function
 # checks, the longest, run beside the rest in a log of their own, which is printed once they end.
-CI_TARGETS = ci-model ci-units ci-survivors ci-reset ci-flow ci-equivalence ci-early ci-floorplan
+CI_TARGETS = ci-model ci-units ci-survivors check-gram-abort ci-reset ci-flow ci-equivalence ci-early ci-floorplan
 CI_BACKGROUND = ci-signoff
 CI_BACKGROUND_LOG = build/ci_signoff.log
 CI_SIGNOFF_JOBS ?= 6
@@ -154,7 +154,7 @@ ci-floorplan:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-lanes check-views \
-                        check-release-views check-report-link check-survivors check-report-gate check-root-gate check-sram-gates check-idle-wake
+                        check-release-views check-report-link check-survivors check-gram-abort check-report-gate check-root-gate check-sram-gates check-idle-wake
 
 # Under make -n the second line only prints the sign-off command, because a line that names MAKE
 # runs even then.
