@@ -48,7 +48,7 @@ Signed off. Release run r27 on commit c5547f6 read SIGNOFF PASS with the functio
 
 The first release run, r23 on commit b573e5d, built the same database and failed sign-off's rtl check alone: under the whole run's load the check left its first reading of the RTL after about 85 minutes for a second one, which named the registers of unpacked arrays apart from the netlist. With every time-out tripled (patience = 3) the check kept to its first reading, alone on r23's database (run r24) and within whole runs r26 and r27. r26 failed only because the pending list still held the rtl row over an item that passed, and r27 ran without the row (runs/r25_r27_release_1_3.rst).
 
-Commits after c5547f6 change the documents, the run records, the excerpts and the table of runs, and three things outside the design: the port file reader of the view comparison fails on an arc given twice, `make -n signoff` no longer starts sign-off, and tools/README.rst gives the tool versions. Run r28 rebuilt the release database from commit c5547f6 byte for byte on a replaced machine, and the view checks passed on it with the new reader (runs/r28_rebuild_on_replaced_machine.rst). No whole sign-off has run on a commit after c5547f6.
+Commits after c5547f6 change the documents, the run records, the excerpts and the table of runs, and four things outside the design: the port file reader of the view comparison fails on an arc given twice, `make -n signoff` no longer starts sign-off, tools/README.rst gives the tool versions, and `make check-gram-abort` holds the Gram reads cut off by an abort. Run r28 rebuilt the release database from commit c5547f6 byte for byte on a replaced machine, and the view checks passed on it with the new reader (runs/r28_rebuild_on_replaced_machine.rst). No whole sign-off has run on a commit after c5547f6.
 
 Closed:
 - Release 1.3: the block closes at 833 ps with the functional SDC's period set once and the port budgets held absolute. Release 1.2's database, built for 941 ps, missed 833 ps by 89.6 ps before its threshold swap (run r21). Synthesis and layout aimed at 833 ps met it with the RTL of 1.2 (run r22, L1), and the RTL changes of the plan took the routed block from +1.2 to +3.4 ps and the SLVT share after the swap from 11.7% to 8.4% (L1 to L4).
@@ -58,6 +58,7 @@ Closed:
 - The base bin on the same database (S4): idle 11.4% of full load at SS against 13.5%, full load 3.9% above release 1.2 against 10%, one report per slot 43.0%.
 - The port clocking (S3): core_clk's mean register arrival within 1.3 ps of release 1.2's at SS and FF, and every modem margin positive at 833 ps at the clocking that the integration notes state, so the fast bin adds no condition at the modem.
 - Survivor 18 of r23's mutants check, lane 2's saturated numerator of the factor's second column, which run r05 had taken to be unreachable: a generated case reaches it, sign-off runs it as an extra bench, `make check-survivors` runs it on the RTL, and a planted fault fails it. Survivors 22 and 23 change no output in any reachable state (tests/survivors/README.rst), an argument made by reading the RTL.
+- A Gram read granted in the cycle of an abort or the cycle before still raises gram_rvalid after the dispatch has stopped waiting for it. `make check-gram-abort`, added after c5547f6 and run in CI and among the release checks, binds a checker into the dispatch that follows every grant to its answer and fails if a word of an earlier abort is loaded. It passes on the locked bench's three aborting runs and on two unit-bench aborts that cut a read off. report_begin is raised only while the dispatch is stopped, so it cuts no read off. The planted fault gram_abort_stray_load fails the check.
 - The checks of the release, outside the locked testbench: the lane-count runs at 3 to 6 lanes, the period check of the functional SDC and of the base bin's, the power check of both bins, and the release comparison against release 1.2 with the modem's margins. Each was seen failing on bad inputs: the lane, period and power checks by tests/targets_on_bad_inputs.sh, the comparison and the margin script by hand (runs/targets_on_bad_inputs.rst).
 - Corrections: the specification's unit row of the covariance working set gives eight entries a set, and the release 1.1 sign-off excerpt no longer quotes lock lines that name a folder outside the repository.
 - The specification, the integration notes, the design review record (S1 to S4, and Q1 to Q4 of the withdrawn area plan) and the release notes for 1.3 (doc/).
@@ -67,7 +68,7 @@ Open:
 - The precoded Gram unit's rank-1 rounding constant is caught by the hypothesis array's unit bench (173 failures when it is removed) but by no run of the locked bench, in release 1.2's RTL as in 1.3's.
 - Of 34 single-term edits of the SRAM look-ahead logic, 21 pass every bench run, because in every reachable state another term decides the result. The terms were kept, since the look-ahead is then exact by each unit's own next-state logic and not by cross-unit invariants, but a mutant there cannot be caught.
 - Mutant survivors 22 and 23 of sign-off's mutants check stay listed as survivors, since no bench can catch them. Their equivalence rests on an argument made by reading the RTL, not on a proof by a tool. The rtl check's proof leaves 1,773 of 46,324 compare points on random cycles.
-- A Gram read granted in the cycle of an abort or of report_begin still raises gram_rvalid two cycles later, after the dispatch has stopped waiting for it. No new grant can come within those cycles, so no word is taken from it, but that rests on the dispatch's timing and no check holds it.
+- No run of the locked bench aborts within two cycles of a Gram grant, so the Gram abort check takes its cut-off reads from the hypothesis array's unit bench alone (two aborts, one cut-off read each), and the stray load that its fault plants passes the locked bench.
 - The block has about twice the planned 52,000 cells (R19), within the locked limit of 200,000. Accuracy limits of the arithmetic stand in the specification (R17, R21).
 
 ## Releases
@@ -91,6 +92,7 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 | `make check-views`, `make check-release-views` | the LEF and Liberty models against the routed block, and the LEF, port arcs, clock arrivals and the modem's margins against release 1.2's views |
 | `make check-root-gate`, `make check-sram-gates`, `make check-idle-wake`, `make check-report-gate`, `make check-report-link` | the root gate over the workload, the SRAM gates and their look-ahead enables over every bench run, the idle bench, the report controller's gate, and the report link under backpressure |
 | `make check-survivors` | the generated survivor cases against their generator, and each case on the RTL against the model's report |
+| `make check-gram-abort` | the Gram abort checker over the locked bench's aborting runs and two unit-bench aborts, which must cut at least one read off |
 | `make period-study` | a stage's database timed against the functional SDC by unit, check kind and register bank |
 | `make sram-clock-report`, `make power-breakdown` | each SRAM macro's clock and enable figures, and the idle power by class, threshold and unit (`POWER_BIN=base` for the base bin) |
 | `make picture`, `make picture-routed` | layout pictures |
