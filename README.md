@@ -81,7 +81,7 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the survivor cases, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (922 s for .ci/run in a clean clone of commit c5547f6 here, with an empty HOME) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the survivor cases, the Gram abort check, the floorplan check and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (615 s for .ci/run in a clean clone of commit 09ff14d on the replaced machine of run r28, with an empty HOME and no environment but PATH) |
 | `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (1 hour 52 minutes in run r27, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make vt` | the flow by stage |
