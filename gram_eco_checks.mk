@@ -43,7 +43,7 @@ check-gram-abort-eco:
 	    > $(GRAM_ECO_DIR)/gram_abort.log 2>&1 || status=$$?; \
 	passed=$$(grep -a -c "^PASS: " $(GRAM_ECO_DIR)/gram_abort.log); \
 	grep -a "^PASS: " $(GRAM_ECO_DIR)/gram_abort.log; \
-	grep -a "^FAIL" $(GRAM_ECO_DIR)/gram_abort.log | sed 's/^FAIL:*/GRAM_ECO FAIL: check-gram-abort,/'; \
+	grep -a "^FAIL: " $(GRAM_ECO_DIR)/gram_abort.log | sed 's/^FAIL:/GRAM_ECO FAIL: check-gram-abort,/'; \
 	cut=$$(sed -n 's/^0 failures in [0-9]* runs of the Gram abort check, \([0-9][0-9]*\) grants cut off$$/\1/p' $(GRAM_ECO_DIR)/gram_abort.log); \
 	runs=$$((runs + expected)); \
 	if [ $$status -ne 0 ] || [ $$passed -ne $$expected ] || [ -z "$$cut" ]; then \
