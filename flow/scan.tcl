@@ -79,6 +79,7 @@ puts "scan: $swapped flops swapped to scan twins"
 
 # FIRST PLACEMENT
 global_placement -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # DOMAINS
 # A flop belongs to the clock port behind its clock pin. A flop whose data comes from an

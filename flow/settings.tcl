@@ -46,6 +46,48 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
+# SPARE CELLS
+# Every cluster holds this mix of LVT cells and one tie cell for all its inputs. The kit has no 2:1
+# multiplexer, so an AO22 with one of the cluster's inverters on its select makes one.
+set spare_mix {
+    flop  {SDFHx1_ASAP7_75t_L 2}
+    nand2 {NAND2x1_ASAP7_75t_L 2}
+    nor2  {NOR2x1_ASAP7_75t_L 2}
+    and2  {AND2x2_ASAP7_75t_L 1}
+    or2   {OR2x2_ASAP7_75t_L 1}
+    inv   {INVx1_ASAP7_75t_L 3}
+    buf   {BUFx2_ASAP7_75t_L 2}
+    xor2  {XOR2x1_ASAP7_75t_L 1}
+    mux   {AO22x1_ASAP7_75t_L 1}
+    aoi22 {AOI22x1_ASAP7_75t_L 1}
+    oai22 {OAI22x1_ASAP7_75t_L 1}
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_rows 2
+# Grids in um. The base grid covers the rows, and each control unit below gets as many clusters
+# again on the finer grid, nearest its cells.
+set spare_pitch 25.0
+set spare_dense_pitch 12.5
+set spare_reach 5.0
+set spare_dense_units {
+    u_hypothesis.u_dispatch.*   2
+    u_back.u_control.*          1
+    u_back.u_formatter.*        1
+    u_register_file.*           1
+    u_register_port.*           1
+    u_front.u_sequencer.*       1
+    u_factor_store.gate_enable* 1
+    u_gram_store.gate_enable*   1
+    u_metric_store.gate_enable* 1
+}
+set spare_clusters 57
+# The clusters nearest the register port shift on cfg_clk and those nearest the wake logic on the
+# free core_clk, so that a fix there needs no crossing.
+set spare_clock_clusters {
+    cfg_clk  {u_register_port.* 2}
+    core_clk {u_core_wake.* 2}
+}
+
 # PLACEMENT
 set place_density 0.62
 set signal_layers M2-M7
