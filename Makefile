@@ -66,7 +66,7 @@ floorplan: $(BUILD)/2_2_pdn.odb
 
 # SCAN AND PLACEMENT
 $(BUILD)/3_1_scan.key: $(BUILD)/2_2_pdn.odb FORCE
-	$(call content_key,$< flow/scan.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc)
+	$(call content_key,$< flow/scan.tcl flow/spares.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc)
 
 $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.key
 	@mkdir -p $(BUILD)/logs
