@@ -344,6 +344,7 @@ if {$stage ne "floorplan"} {
 
     set chained 0
     set chain 0
+    set chain_of {}
     dict for {clock count} $scan_chains {
         for {set index 0} {$index < $count} {incr index} {
             set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -354,6 +355,7 @@ if {$stage ne "floorplan"} {
             set si [next_scan_input [$scan_in getNet]]
             while {$si ne "" && $length <= $scan_flops} {
                 set inst [$si getInst]
+                dict set chain_of [$inst getName] $chain
                 if {[clock_of $inst] ne $clock} {
                     lappend mixed [$inst getName]
                 }
@@ -400,6 +402,308 @@ if {$stage ne "floorplan"} {
     set direct [llength [loads_of [[$block findBTerm scan_en] getNet]]]
     check scan_enable_tree [expr {$unreached == 0 && $direct <= $scan_trunk_fanout}] \
         "$unreached scan enables off the buffer tree, $direct loads on the port"
+}
+
+# SPARE CELLS
+# The placed design holds the spare table: the count and mix of the clusters, the grid, LVT cells,
+# inputs tied to the cluster's own tie net, outputs open, and each cluster's flops on one clock and
+# in the chains of that clock.
+if {$stage ne "floorplan"} {
+    set cell_count 1
+    foreach {kind entry} $spare_mix {
+        incr cell_count [lindex $entry 1]
+    }
+    set pattern "^spare_c(\\d\\d)_(tie|(?:[join [dict keys $spare_mix] |])\\d+)\$"
+    set clusters {}
+    set misnamed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {[regexp $pattern $name -> index]} {
+            dict lappend clusters $index $inst
+        } else {
+            lappend misnamed $name
+        }
+    }
+    set spare_cells [expr {[llength [concat {*}[dict values $clusters]]] + [llength $misnamed]}]
+    check spare_names [expr {[llength $misnamed] == 0}] "[llength $misnamed] spare cells off the naming rule [lrange $misnamed 0 2]"
+    check spare_count [expr {[dict size $clusters] == $spare_clusters && $spare_cells == $spare_clusters * $cell_count}] \
+        "[dict size $clusters] clusters and $spare_cells cells, for $spare_clusters clusters of $cell_count cells"
+
+    # MIX, THRESHOLD AND STATUS
+    set expected [list tie $spare_tie]
+    foreach {kind entry} $spare_mix {
+        lassign $entry master count
+        for {set index 0} {$index < $count} {incr index} {
+            lappend expected $kind$index $master
+        }
+    }
+    set expected [lsort -stride 2 -index 0 $expected]
+    set wrong_mix {}
+    set not_lvt {}
+    set loose {}
+    dict for {index members} $clusters {
+        set found {}
+        foreach inst $members {
+            regexp {^spare_c\d\d_(.*)$} [$inst getName] -> cell
+            set master [[$inst getMaster] getName]
+            lappend found $cell $master
+            if {![string match *_ASAP7_75t_L $master]} {
+                lappend not_lvt [$inst getName]
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                lappend loose [$inst getName]
+            }
+        }
+        if {[lsort -stride 2 -index 0 $found] ne $expected} {
+            lappend wrong_mix c$index
+        }
+    }
+    check spare_mix [expr {[llength $wrong_mix] == 0}] "[llength $wrong_mix] clusters off the mix [lrange $wrong_mix 0 4]"
+    check spare_lvt [expr {[llength $not_lvt] == 0}] "[llength $not_lvt] spare cells off LVT [lrange $not_lvt 0 2]"
+    check spare_fixed [expr {[llength $loose] == 0}] "[llength $loose] spare cells not fixed [lrange $loose 0 2]"
+
+    # TIES AND OUTPUTS
+    # Every input but a flop's SE and SI is on the cluster's tie net, which the tie drives alone, and
+    # no gate output reaches another pin.
+    set untied {}
+    set driven {}
+    dict for {index members} $clusters {
+        set low [$block findNet spare_c${index}_low]
+        foreach inst $members {
+            set flop [string match SDF* [[$inst getMaster] getName]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {$flop && $pin in {SE SI CLK}} continue
+                    if {$low eq "NULL" || $net ne $low} {
+                        lappend untied [$inst getName]/$pin
+                    }
+                } elseif {$flop} {
+                    continue
+                } elseif {[string match *_tie [$inst getName]]} {
+                    if {$low eq "NULL" || $net ne $low || [llength [$low getBTerms]] > 0} {
+                        lappend untied [$inst getName]/$pin
+                        continue
+                    }
+                    foreach load [$low getITerms] {
+                        if {[$load getInst] ni $members} {
+                            lappend untied "[[$load getInst] getName] on spare_c${index}_low"
+                        }
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend driven [$inst getName]/$pin
+                }
+            }
+        }
+    }
+    check spare_ties [expr {[llength $untied] == 0}] "[llength $untied] spare inputs off their cluster's tie net [lrange $untied 0 2]"
+    check spare_outputs [expr {[llength $driven] == 0}] "[llength $driven] spare gate outputs connected [lrange $driven 0 2]"
+
+    # GRID
+    # A cluster's centre lies within the reach of a point of the finer grid, which holds the base
+    # grid's points. Clusters off the base grid stand by the control units, as many by each as the
+    # table gives.
+    proc cluster_box {members} {
+        set box [[lindex $members 0] getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        foreach inst $members {
+            set box [$inst getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        return [list $x1 $y1 $x2 $y2]
+    }
+
+    proc unit_median {pattern} {
+        set xs {}
+        set ys {}
+        foreach inst [$::block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                lappend xs [um $x]
+                lappend ys [um $y]
+            }
+        }
+        if {[llength $xs] == 0} {
+            return ""
+        }
+        set middle [expr {[llength $xs] / 2}]
+        return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
+    }
+
+    # Half a site and half a row come on top of the reach where the flow snaps a cluster to the rows.
+    set tolerance [expr {$spare_reach + 0.2}]
+    set centres {}
+    set points {}
+    set off_grid {}
+    set dense {}
+    set base 0
+    dict for {index members} $clusters {
+        lassign [cluster_box $members] x1 y1 x2 y2
+        set x [um [expr {($x1 + $x2) / 2.0}]]
+        set y [um [expr {($y1 + $y2) / 2.0}]]
+        dict set centres $index [list $x $y]
+        set px [expr {round($x / $spare_dense_pitch) * $spare_dense_pitch}]
+        set py [expr {round($y / $spare_dense_pitch) * $spare_dense_pitch}]
+        if {hypot($x - $px, $y - $py) > $tolerance} {
+            lappend off_grid c$index
+            continue
+        }
+        dict lappend points "$px $py" c$index
+        set on_base [expr {[near [expr {fmod($px - $spare_pitch / 2, $spare_pitch)}] 0.0 0.01]
+                           && [near [expr {fmod($py - $spare_pitch / 2, $spare_pitch)}] 0.0 0.01]}]
+        if {$on_base} {
+            incr base
+        } else {
+            dict set dense $index [list $x $y]
+        }
+    }
+    set shared {}
+    dict for {point names} $points {
+        if {[llength $names] > 1} {
+            lappend shared $names
+        }
+    }
+    check spare_grid [expr {[llength $off_grid] == 0 && [llength $shared] == 0}] \
+        "[llength $off_grid] clusters farther than [format %.1f $tolerance] um from a point of the $spare_dense_pitch um grid [lrange $off_grid 0 4], [llength $shared] points with two clusters"
+    set dense_wanted 0
+    set thin {}
+    foreach {pattern count} $spare_dense_units {
+        incr dense_wanted $count
+        set median [unit_median $pattern]
+        set close 0
+        if {$median ne ""} {
+            dict for {index centre} $dense {
+                if {hypot([lindex $centre 0] - [lindex $median 0], [lindex $centre 1] - [lindex $median 1]) <= $spare_pitch} {
+                    incr close
+                }
+            }
+        }
+        if {$close < $count} {
+            lappend thin "$pattern ($close of $count)"
+        }
+    }
+    check spare_base_grid [expr {$base == $spare_clusters - $dense_wanted}] \
+        "$base clusters on the $spare_pitch um grid, [expr {$spare_clusters - $dense_wanted}] in the table"
+    check spare_dense_grid [expr {[dict size $dense] == $dense_wanted && [llength $thin] == 0}] \
+        "[dict size $dense] clusters on the $spare_dense_pitch um grid, $dense_wanted in the table, [llength $thin] control units without theirs within $spare_pitch um [lrange $thin 0 2]"
+
+    # Clear of every macro's halo and of the keep-out with the same margin
+    set halo [expr {round($macro_halo * $::dbu)}]
+    set keep_clear {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend keep_clear [$inst getBBox]
+        }
+    }
+    if {$keepout ne ""} {
+        lappend keep_clear $keepout
+    }
+    set crowding {}
+    dict for {index members} $clusters {
+        lassign [cluster_box $members] x1 y1 x2 y2
+        foreach box $keep_clear {
+            if {$x1 < [$box xMax] + $halo && $x2 > [$box xMin] - $halo && $y1 < [$box yMax] + $halo && $y2 > [$box yMin] - $halo} {
+                lappend crowding c$index
+            }
+        }
+    }
+    check spare_halos [expr {[llength $crowding] == 0}] "[llength $crowding] clusters within $macro_halo um of a macro or the keep-out [lrange $crowding 0 4]"
+
+    # CLOCKS AND CHAINS
+    # The clock port behind a flop and the clock gates on the way to it.
+    proc clock_route {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        set gates {}
+        while {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [list [$bterm getName] $gates]
+                }
+            }
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                set master [[$driver getMaster] getName]
+                if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                    set next [[$driver findITerm A] getNet]
+                } elseif {[string match ICG* $master]} {
+                    lappend gates [$driver getName]
+                    set next [[$driver findITerm CLK] getNet]
+                }
+            }
+            set net $next
+        }
+        return [list "" $gates]
+    }
+
+    set first_chain {}
+    set chain 0
+    dict for {clock count} $scan_chains {
+        dict set first_chain $clock [list $chain [expr {$chain + $count - 1}]]
+        incr chain $count
+    }
+    set by_clock {}
+    set unclocked {}
+    set off_chain {}
+    dict for {index members} $clusters {
+        set routes {}
+        foreach inst $members {
+            if {![string match SDF* [[$inst getMaster] getName]]} continue
+            set route [clock_route $inst]
+            dict set routes $route 1
+            lassign $route port
+            set chain [expr {[dict exists $chain_of [$inst getName]] ? [dict get $chain_of [$inst getName]] : -1}]
+            if {$port eq "" || ![dict exists $first_chain $port]
+                || $chain < [lindex [dict get $first_chain $port] 0] || $chain > [lindex [dict get $first_chain $port] 1]} {
+                lappend off_chain "[$inst getName] in chain $chain"
+            }
+        }
+        if {[dict size $routes] != 1} {
+            lappend unclocked "c$index on [dict size $routes] clocks"
+            continue
+        }
+        lassign [dict keys $routes] route
+        lassign $route port gates
+        if {$gates eq [list $root_gate_name] && $port eq "core_clk"} {
+            dict lappend by_clock gated c$index
+        } elseif {[llength $gates] == 0 && $port ne ""} {
+            dict lappend by_clock $port c$index
+        } else {
+            lappend unclocked "c$index on $port through [llength $gates] gates"
+        }
+    }
+    set misplaced {}
+    set wanted_free 0
+    foreach {port entry} $spare_clock_clusters {
+        lassign $entry pattern count
+        incr wanted_free $count
+        set members [expr {[dict exists $by_clock $port] ? [dict get $by_clock $port] : {}}]
+        set median [unit_median $pattern]
+        foreach name $members {
+            set centre [dict get $centres [string range $name 1 end]]
+            if {$median eq "" || hypot([lindex $centre 0] - [lindex $median 0], [lindex $centre 1] - [lindex $median 1]) > $spare_pitch} {
+                lappend misplaced "$name on $port"
+            }
+        }
+        if {[llength $members] != $count} {
+            lappend misplaced "[llength $members] clusters on free $port, not $count"
+        }
+    }
+    set gated [expr {[dict exists $by_clock gated] ? [llength [dict get $by_clock gated]] : 0}]
+    set summary {}
+    dict for {clock members} $by_clock {
+        lappend summary "$clock [llength $members]"
+    }
+    check spare_clocks [expr {[llength $unclocked] == 0 && [llength $misplaced] == 0 && $gated == [dict size $clusters] - $wanted_free}] \
+        "clusters by clock: [join $summary {, }]; [llength $unclocked] on no single allowed clock [lrange $unclocked 0 2], [llength $misplaced] off their unit [lrange $misplaced 0 2]"
+    check spare_chains [expr {[llength $off_chain] == 0}] "[llength $off_chain] spare flops outside their clock's chains [lrange $off_chain 0 2]"
 }
 
 puts "$passed passed, $failed failed"
