@@ -640,6 +640,75 @@ Scan
 
 Full scan uses the ASAP7 SDFH flops, which have only QN, so every flop of a chain inverts and a chain inverts from scan_in to scan_out when its length is odd. There are 16 chains: 15 on core_clk and one on cfg_clk, so no chain mixes clocks. Flops are swapped after the floorplan and stitched by location after a first global placement, and no chain ends on a synchronizer's first stage. scan_en drives the clock gates' test inputs and the scan multiplexers through a buffer tree. The project's scan shift simulation flushes every chain.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later fix can be made in metal alone. They stand in clusters of 18 LVT cells on a grid over the standard-cell rows. Each cluster holds the same mix, and its own TIELOx1 ties every input of the cluster except the flops' SE, SI and CLK. Gate outputs are left open. The kit has no 2:1 multiplexer, so an AO22 with one of the cluster's inverters on the select stands in for one.
+
+.. list-table:: Mix of a cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+   * - and2, or2
+     - AND2x2_ASAP7_75t_L, OR2x2_ASAP7_75t_L
+     - 1 each
+   * - inv
+     - INVx1_ASAP7_75t_L
+     - 3
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - 2
+   * - xor2
+     - XOR2x1_ASAP7_75t_L
+     - 1
+   * - mux
+     - AO22x1_ASAP7_75t_L
+     - 1
+   * - aoi22, oai22
+     - AOI22x1_ASAP7_75t_L, OAI22x1_ASAP7_75t_L
+     - 1 each
+   * - tie
+     - TIELOx1_ASAP7_75t_L
+     - 1
+
+A spare cell is named spare_cNN_<kind><i>, where NN is the cluster's two-digit index, counted from south to north and then west to east, and i counts from 0 within the kind. The tie is spare_cNN_tie and drives the net spare_cNN_low.
+
+The flow places the clusters after the first global placement, before the chains are stitched and the clock tree is built. The base grid has a pitch of 25 um, with its points at 12.5 um and every 25 um after in both directions. A cluster stands at a point where it fits on the rows within 5 um of it, at least 1 um (the macro halo) from every macro and from the keep-out, and clear of the tap cells. Fixes land mostly in the control units, so the grid is tightened to 12.5 um there: each unit gets its clusters at the free points of the finer grid nearest the median of its registers after the first placement.
+
+.. list-table:: Spare-cell table
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clusters
+     - 57: 47 on the 25 um grid and 10 on the 12.5 um grid
+   * - cells
+     - 1,026, of which 114 are flops (1.0% of the synthesized cells)
+   * - dense clusters
+     - 2 by the hypothesis dispatch, and 1 each by report control, the report formatter, the register file, the register port, the front sequencer and the look-ahead registers of the factor, Gram and metric store wrappers
+   * - behind the root gate
+     - 53 clusters, 106 flops, in chains 0 to 14
+   * - free core_clk
+     - the 2 clusters nearest the wake logic, 4 flops, in chains 0 to 14
+   * - cfg_clk
+     - the 2 clusters nearest the register port, 4 flops, in chain 15
+
+Each cell is placed on a site of its row, in the row's orientation, with status FIXED, so that neither placement, repair nor the clock tree moves it. The gates, the ties and the tie nets are dont_touch, so no repair resizes, buffers or removes them. The flops are not, because the tree builder must reconnect their clock pins and is refused on a dont_touch cell. A metal-only change therefore clears dont_touch on a gate and on its tie net before it reconnects the gate's pins. The threshold swap leaves every cell named spare\_ at LVT, since a metal-only change can neither resize nor re-threshold it.
+
+The spare flops are scan flops of the chains of their own clock. They are stitched by location with the rest, their SE comes from the scan enable tree, and they shift like every SDFH, inverting through QN. In capture each loads the tied-low D. The flops behind the root gate shift because scan_en holds the gate open, and the flops on the free core_clk share chains 0 to 14 with the always-on registers.
+
+At idle the gated flops and every spare gate cost only leakage, 7.6 uW for the 1,026 cells at SS (0.8 uW at TT). The 4 flops on the free core_clk and the 4 on cfg_clk see every clock edge, which costs 4.4 uW and 0.9 uW of clock-pin power at SS at 833 ps and 4 ns (5.4 and 1.1 uW at TT). With the leakage that is about 13 uW at SS, 0.6% of release 1.3's idle power of 2.0 mW. While the core runs, the 106 gated flops see every edge too and add about 0.12 mW at SS. These figures are a power report on the routed spare-cell layout before the threshold swap, with its extracted parasitics and every net but the clocks held still.
+
+The floorplan check holds the placed design to this table: the count of clusters and cells, the mix and names of every cluster, LVT cells with FIXED status, every cluster within 5.2 um of a grid point and no two at one point, 47 on the base grid and at least the given number within 25 um of each control unit's median, clear of the halos and the keep-out, inputs on the cluster's tie net with nothing else on it, gate outputs open, each cluster's flops on one clock traced to its port (through the root gate and no other gate, or ungated for the free core_clk and cfg_clk clusters, which lie within 25 um of their unit), and each flop in a chain of its clock.
+
 RTL freeze
 ----------
 
