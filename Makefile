@@ -14,6 +14,8 @@ include tools/lanes.mk
 -include link_checks.mk
 -include survivor_checks.mk
 include gram_checks.mk
+include gram_eco_checks.mk
+include eco.mk
 
 export DESIGN PLATFORM_DIR
 
