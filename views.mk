@@ -50,7 +50,7 @@ check-views:
 # port arcs and the clock arrivals are compared with that release's, which its fixture folder holds,
 # and every arc that moved by more than 2 ps is listed. The modem's margins are given at this SDC's
 # period with its registers at the earlier release's mean arrival.
-RELEASE_BEFORE = tests/fixtures/release_1_2
+RELEASE_BEFORE = tests/fixtures/release_1_3
 RELEASE_BEFORE_NAME = $(subst _,.,$(patsubst release_%,%,$(notdir $(RELEASE_BEFORE))))
 
 .PHONY: check-release-views

@@ -116,7 +116,45 @@ files = ["tests/survivors/survivor_cases_tb.sv"]
 plusargs = ["+case=second_column"]
 timescale = "1ns/1ps"
 
+# The ECO's stray-answer bench on the patched RTL: an abort, report_begin or reset cuts a Gram read
+# off, and the report that follows must load the same words in the same cycles as a report from idle.
+# The runs with the store answering two cycles late need a planted store, so make check-gram-abort-eco
+# runs those on the project's simulator.
+[[extra_bench]]
+top = "gram_stray_tb"
+files = ["tests/units/gram_stray_tb.sv", "tests/checkers/gram_stray_check.sv"]
+plusargs = ["+scenario=abort_begin", "+scenario=abort_begin +delay=1", "+scenario=begin_cut +cut=1",
+            "+scenario=begin_cut +delay=1 +abort_too=1", "+scenario=double", "+scenario=abort_idle",
+            "+scenario=reset_cut", "+scenario=reset_cut +delay=1", "+scenario=reset_owed"]
+timescale = "1ns/1ps"
+
 # FAULTS
+# The ECO's change left out, and three faults of its count. Each is a patch of the ECO's patch, so
+# make rebuilds the patched copy, and the stray-answer check fails on the store that answers late.
+[[fault]]
+name = "gram_stray_answers_left_out"
+patch = "tests/faults/gram_stray_answers_left_out.patch"
+command = "make check-gram-abort-eco"
+says = "GRAM_ECO FAIL"
+
+[[fault]]
+name = "gram_stray_count_gated"
+patch = "tests/faults/gram_stray_count_gated.patch"
+command = "make check-gram-abort-eco"
+says = "GRAM_ECO FAIL"
+
+[[fault]]
+name = "gram_stray_reset_kept"
+patch = "tests/faults/gram_stray_reset_kept.patch"
+command = "make check-gram-abort-eco"
+says = "GRAM_ECO FAIL"
+
+[[fault]]
+name = "gram_stray_reset_counted"
+patch = "tests/faults/gram_stray_reset_counted.patch"
+command = "make check-gram-abort-eco"
+says = "GRAM_ECO FAIL"
+
 # Mutant 107, the root enable stuck at 1 and the SRAM gates held open, planted by hand. Sign-off runs
 # the extra benches above only inside its coverage and mutants checks, where a failing run is an error
 # of the check and not a failing item, so each fault is judged by the same checker on the project's
