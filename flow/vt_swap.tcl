@@ -263,14 +263,125 @@ proc slvt_report {block label} {
 print_counts before [threshold_counts $block]
 slvt_report $block before
 
+# The worst setup or hold slack of any path through a cell, at either corner.
+proc cell_slack {pins property} {
+    set worst INF
+    foreach pin $pins {
+        set worst [expr {min($worst, [get_property $pin $property])}]
+    }
+    return $worst
+}
+
+# CONTROL UNITS
+# A metal-only ECO lands in these units, and it cannot buy slack back by size or threshold, so the
+# swap leaves their endpoints the ECO margin where they have it. The SRAM wrappers count without
+# their read data registers, which hold no look-ahead logic.
+set eco_margin 80.0
+set control_units {
+    {hypothesis dispatch} u_hypothesis.u_dispatch
+    {report control} u_back.u_control
+    {report formatter} u_back.u_formatter
+    {register file} u_register_file
+    {register port} u_register_port
+    {front sequencer} u_front.u_sequencer
+    {SRAM look-ahead} {u_gram_store u_factor_store u_metric_store}
+}
+
+# The ECO qualifies every use of the Gram store's read valid in the dispatch. Its endpoints, by
+# unit and bank, are read both at their worst and on the paths from the read valid register.
+set read_valid_register {u_gram_store b_rvalid}
+set eco_endpoints {
+    u_hypothesis.u_dispatch.g_bank[N] u_bank_gate {dispatch bank gate enables}
+    u_hypothesis.u_dispatch loaded {dispatch loaded}
+    u_hypothesis.u_dispatch read_waiting {dispatch read_waiting}
+    u_gram_store gate_enable {Gram look-ahead, from gram_rd_req_next}
+}
+
+proc control_unit {group} {
+    lassign $group unit bank
+    dict for {name prefixes} $::control_units {
+        foreach prefix $prefixes {
+            if {$unit eq $prefix || [string match $prefix.* $unit]} {
+                if {$name eq "SRAM look-ahead" && $bank eq "rdata"} {
+                    return ""
+                }
+                return $name
+            }
+        }
+    }
+    return ""
+}
+
+# Each control register or clock gate: {instance unit group clock_pin data_pins}.
+set control_endpoints {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp $sequential_cells [$master getName]] || [string match spare_* [$inst getName]]} continue
+    set group [register_group [$inst getName]]
+    set unit [control_unit $group]
+    if {$unit eq ""} continue
+    set clock_pin ""
+    set data_pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[sta::is_clock $pin]} {
+            set clock_pin $pin
+        } else {
+            lappend data_pins $pin
+        }
+    }
+    if {$clock_pin ne ""} {
+        lappend control_endpoints [list $inst $unit $group $clock_pin $data_pins]
+    }
+}
+
+set margin_before {}
+foreach endpoint $control_endpoints {
+    dict set margin_before [lindex $endpoint 0] [cell_slack [lindex $endpoint 4] slack_max]
+}
+puts "vt: [llength $control_endpoints] registers and clock gates in the control units"
+
+set read_valid_clock ""
+foreach endpoint $control_endpoints {
+    if {[lindex $endpoint 2] eq $read_valid_register} {
+        set read_valid_clock [lindex $endpoint 3]
+    }
+}
+if {$read_valid_clock eq ""} {
+    error "vt: no register $read_valid_register"
+}
+
+# {group slack}: the worst setup slack from the read valid register into each group of the ECO's endpoints.
+proc read_valid_slacks {} {
+    set slacks {}
+    foreach {unit bank label} $::eco_endpoints {
+        set data_pins [concat {*}[lmap endpoint $::control_endpoints {
+            if {[lindex $endpoint 2] eq [list $unit $bank]} {lindex $endpoint 4} else continue}]]
+        if {[llength $data_pins] == 0} {
+            error "vt: no endpoint of $unit $bank"
+        }
+        set paths [find_timing_paths -from $::read_valid_clock -to $data_pins -path_delay max]
+        dict set slacks $label [tcl::mathfunc::min INF {*}[lmap path $paths {get_property $path slack}]]
+    }
+    return $slacks
+}
+set read_valid_before [read_valid_slacks]
+
 # CANDIDATES
 # Clock buffers and clock gates keep their cells, so that the tree's latency and skew stay as
 # built, and so does the scan enable tree, which the flow marked dont_touch. Every other standard
 # cell may step from SL to L and from L to R.
 set next_threshold {SL L L R}
 set cell_pins {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Spare cells stay LVT for the ECO. The spare gates are dont_touch, the spare flops are not.
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {[$master isBlock] || [physical_only $master] || [$inst isDoNotTouch]} continue
     if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName]]} continue
     set pins {}
@@ -287,16 +398,7 @@ foreach inst [$block getInsts] {
         dict set cell_pins $inst $pins
     }
 }
-puts "vt: [dict size $cell_pins] cells off the clock network"
-
-# The worst setup or hold slack of any path through a cell, at either corner.
-proc cell_slack {pins property} {
-    set worst INF
-    foreach pin $pins {
-        set worst [expr {min($worst, [get_property $pin $property])}]
-    }
-    return $worst
-}
+puts "vt: [dict size $cell_pins] cells off the clock network, $spares spare cells left out"
 
 proc higher_master {db inst thresholds} {
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base threshold] || $threshold ni $thresholds} {
@@ -315,6 +417,29 @@ proc higher_master {db inst thresholds} {
 # time, since many cells on one path can share the blame. An SL cell leaks several times as much as
 # its L twin, so the SL cells take the slack first, in a round of their own.
 set setup_margin 20.0
+
+# The control endpoints' clock pins take the difference of the two margins as extra setup
+# uncertainty during the passes, so that every path into them keeps the ECO margin and every other
+# path the setup margin. A pin's uncertainty replaces its clock's, so the clock's is added in.
+set constraints [file tempfile constraints_file .sdc]
+close $constraints
+write_sdc $constraints_file
+set channel [open $constraints_file]
+set clock_uncertainty {}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_clock_uncertainty -setup ([0-9.]+) (\S+)$} $line -> value clock]} {
+        dict set clock_uncertainty $clock $value
+    }
+}
+close $channel
+file delete $constraints_file
+set control_clock_pins {}
+foreach endpoint $control_endpoints {
+    set clock_pin [lindex $endpoint 3]
+    set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+    set_clock_uncertainty -setup [expr {[dict get $clock_uncertainty $clock] + $eco_margin - $setup_margin}] $clock_pin
+    lappend control_clock_pins $clock_pin
+}
 set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
 set hold_floor [expr {min($hold_before, $hold_margin)}]
 set swapped {}
@@ -357,7 +482,7 @@ foreach thresholds {SL {SL L}} {
                 dict set swapped $inst [lindex $entry 0]
             }
         }
-        puts [format "vt pass of %s at %.0f ps: %d cells stepped up, %d stepped back, setup WNS %.1f ps" \
+        puts [format "vt pass of %s at %.0f ps: %d cells stepped up, %d stepped back, setup WNS %.1f ps with the control margin" \
                   $thresholds $pass_slack [expr {[dict size $stepped] + $reverted}] $reverted \
                   [expr {1e12 * [sta::worst_slack_cmd max]}]]
     }
@@ -382,6 +507,68 @@ while {1} {
     }
     puts "vt: [llength $early] cells returned for hold or setup"
 }
+
+unset_clock_uncertainty -setup $control_clock_pins
+
+# MARGIN OF THE CONTROL UNITS
+proc margin_rows {endpoints} {
+    set rows {}
+    foreach endpoint $endpoints {
+        lassign $endpoint inst unit group clock_pin data_pins
+        lappend rows [list $inst $unit $group [dict get $::margin_before $inst] [cell_slack $data_pins slack_max]]
+    }
+    return $rows
+}
+
+proc worst {values} {
+    return [tcl::mathfunc::min INF {*}$values]
+}
+
+set rows [margin_rows $control_endpoints]
+set period [get_property [get_clocks core_clk] period]
+set lines [list [format "Setup slack at the control units' registers and clock gates, SS, core_clk at %.0f ps, against %.0f ps" \
+                     $period $eco_margin] \
+               [format "%-22s %9s %10s %10s %9s %14s" unit endpoints "worst ps" "" "under" "under before"] \
+               [format "%-22s %9s %10s %10s %9s %14s" "" "" before after "after" "the swap"]]
+set fallen {}
+foreach unit [dict keys $control_units] {
+    set members [lsearch -all -inline -index 1 $rows $unit]
+    set under_after [lmap row $members {if {[lindex $row 4] < $eco_margin} {set row} else continue}]
+    set under_before [lmap row $under_after {if {[lindex $row 3] < $eco_margin} {set row} else continue}]
+    foreach row $under_after {
+        if {[lindex $row 3] >= $eco_margin} {
+            lappend fallen $row
+        }
+    }
+    lappend lines [format "%-22s %9d %10.1f %10.1f %9d %14d" $unit [llength $members] \
+                       [worst [lmap row $members {lindex $row 3}]] [worst [lmap row $members {lindex $row 4}]] \
+                       [llength $under_after] [llength $under_before]]
+}
+set read_valid_after [read_valid_slacks]
+lappend lines "" "Endpoints of the Gram answer qualifier: worst of all paths, and of the paths from the read valid register" \
+    [format "%-42s %9s %10s %10s %10s %10s" "endpoint group" endpoints "all before" "all after" "rvalid bef" "rvalid aft"]
+foreach {unit bank label} $eco_endpoints before [dict values $read_valid_before] after [dict values $read_valid_after] {
+    set members [lmap row $rows {if {[lindex $row 2] eq [list $unit $bank]} {set row} else continue}]
+    lappend lines [format "%-42s %9d %10.1f %10.1f %10.1f %10.1f" $label [llength $members] \
+                       [worst [lmap row $members {lindex $row 3}]] [worst [lmap row $members {lindex $row 4}]] \
+                       $before $after]
+}
+lappend lines "" "Endpoints under $eco_margin ps after the swap that had it before: [llength $fallen]"
+foreach row $fallen {
+    lassign $row inst unit group before after
+    lappend lines [format "  %-70s %8.1f %8.1f" [string map {\\ {}} [$inst getName]] $before $after]
+}
+puts [join $lines \n]
+
+set details [list "" "Control endpoints under $eco_margin ps after the swap, worst first: before and after, ps"]
+foreach row [lsort -real -index 4 $rows] {
+    lassign $row inst unit group before after
+    if {$after >= $eco_margin} break
+    lappend details [format "%-20s %-72s %8.1f %8.1f" $unit [string map {\\ {}} [$inst getName]] $before $after]
+}
+set channel [open $::env(REPORTS_DIR)/8_vt_margin.txt w]
+puts $channel [join [concat $lines $details] \n]
+close $channel
 
 print_counts after [threshold_counts $block]
 slvt_report $block after
