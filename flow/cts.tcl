@@ -214,8 +214,12 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 
 # REPAIR
+# The repair alone sees rpt_ready's minimum delay raised by the difference of the two hold margins,
+# and the SDC is read again after it.
 repair_design
+set_input_delay {*}$core_outside -min [expr {$hold_margin - $ready_hold_margin}] [get_ports rpt_ready]
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+read_sdc $::env(SDC_FILE)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 report_stage 5_1_routed
 global_route -start_incremental
 repair_design
+set_input_delay {*}$core_outside -min [expr {$hold_margin - $ready_hold_margin}] [get_ports rpt_ready]
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt
 

@@ -104,6 +104,10 @@ set macro_gate_cell ICGx8DC_ASAP7_75t_L
 
 # REPAIR
 set hold_margin 15
+# rpt_ready meets the report registers' select without a register, so hold repair on it comes off
+# the fast bin's worst setup path. Sign-off asks 0 ps there beyond the SDC's hold uncertainty, and
+# 5 ps are kept for the drift from the repair's estimate to the routed block.
+set ready_hold_margin 5
 
 # ROUTING AND FILL
 set route_adjustment 0.25
