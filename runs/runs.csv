@@ -32,3 +32,4 @@ r25,df0ec81,3,release 1.3 with patience = 3: stopped after 18 minutes to take th
 r26,e7ac6e0,3,release 1.3 with the survivor cases: SIGNOFF FAIL on rtl alone (its pending row over a passing item); every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
 r27,c5547f6,3,release 1.3: GDS and views; SIGNOFF PASS; every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
 r28,c5547f6,3,release 1.3 rebuilt on a replaced machine: views byte for byte as r27's; no sign-off,,,,,,,103447,17305,222.4 x 185.2,r28_rebuild_on_replaced_machine.rst
+r29,e1ce2ef,3,release 1.3's placement from the clock tree with rpt_ready's hold margin at 5 ps and the swap keeping 80 ps on the control units: to 8_vt; no sign-off,16.0,0,12.0,,,,,,222.4 x 185.2,r29_swap_margin_and_rpt_ready.rst
