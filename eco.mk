@@ -79,11 +79,18 @@ eco-record:
 
 # PROJECT CHECKS OF THE ECO
 # The base's checks, on the patched RTL and the ECO's netlist, parasitics and views. The floorplan
-# is the base's, which the ECO keeps. The ECO's netlist is the base's with spare cells rewired, so the
-# prover's hints come from the base's synthesis, while its reference is the patched RTL.
+# is the base's, which the ECO keeps. The prover's hints come from the synthesis of the patched RTL.
+# It found no relation for the spare flops under their own names (exit 2 after an hour's budget was
+# half spent), so its copy of the netlist names each spare flop that the ECO took after the register
+# of the patched RTL that it holds, as the ECO stage records them.
 ECO_NETLIST = $(ECO_BUILD)/netlists/$(ECO_STAGE).v
-ECO_CHECK = $(ECO_MAKE) NETLIST=$(ECO_NETLIST) PLACED_NETLIST=$(ECO_NETLIST) EQUIVALENCE_NETLIST=$(ECO_NETLIST) \
-            EQUIVALENCE_HINT_RTL="$(BASE_RTL)" EQUIVALENCE_HINT_SYNTH=$(BASE_BUILD)/synth.v \
+ECO_NAMED_NETLIST = $(ECO_BUILD)/netlists/$(ECO_STAGE)_registers.v
+
+$(ECO_NAMED_NETLIST): $(ECO_NETLIST) $(ECO_BUILD)/9_eco.odb
+	python3 tests/register_names.py $(ECO_NETLIST) $@ --changes $(ECO_BUILD)/reports/9_eco_changes.txt
+
+ECO_CHECK = $(ECO_MAKE) NETLIST=$(ECO_NETLIST) PLACED_NETLIST=$(ECO_NETLIST) EQUIVALENCE_NETLIST=$(ECO_NAMED_NETLIST) \
+            EQUIVALENCE_HINT_RTL="$(ECO_RTL_FILES)" EQUIVALENCE_HINT_SYNTH=$(ECO_BUILD)/synth.v \
             FLOORPLAN_DEF=$(BASE_BUILD)/2_1_floorplan.def CTS_DEF=$(ECO_BUILD)/$(ECO_STAGE).def \
             CTS_SPEF=$(ECO_BUILD)/$(ECO_STAGE).spef
 ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \

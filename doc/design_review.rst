@@ -295,3 +295,43 @@ The plan for closing the same database at 833 ps as a fast bin, with every targe
      - closed: idle leakage rose by 0.333 mW at SS (1.845 against 1.512 mW), and the base bin's idle power is 11.4% of full load at 941 ps, full load 17.539 mW (3.9% above release 1.2); SLVT on 8.42% of the cells (r23)
 
 Release run r27 rebuilt r23's database byte for byte, gave each figure of the table again and read SIGNOFF PASS, so the release closes S1 to S4 with those figures.
+
+Release 1.4 plan: spare cells and a metal-only ECO
+--------------------------------------------------
+
+The plan for a spare-cell base and one metal-only ECO on it was read once against the requirements, the locked limits, release 1.3's files and the sign-off command's pages on frozen designs and spares, by a reader with no part in it. It gave cases K1 to K4, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - K1
+     - The Gram store answers a grant at g two cycles later. An abort at g or g+1 clears read_waiting, and report_begin sets count_known again one cycle later at the earliest, so read_waiting is set again no earlier than r+3 and the stray answer at g+2 always finds it low. Release 1.3 then behaves as the patched dispatch would, and a run that must fail on 1.3 cannot. The store's reset also clears its answer pipeline, so a state that waits for the answer of a read granted in a reset cycle would swallow the next real answer and hang the report.
+     - high
+     - The change makes the drop independent of the store's latency: the dispatch counts the answers owed for its grants and takes an answer only when it belongs to the last grant. The proving runs use a planted copy of release 1.3 whose store answers two cycles later. A reset clears the count with the rest, and a run cuts a read off with a reset.
+     - ``make check-gram-abort-eco``: check-gram-abort's runs on the patched RTL and nine runs of the stray-answer bench, each on the store as it is and on the store that answers late, among them resets that cut a read off and two aborts with two answers owed at once. The fault gram_stray_answers_left_out and three faults of the count.
+     - closed: every run passes on the patched RTL, and release 1.3's dispatch on the late store loads the stray word in four runs; the four faults fail the check (runs/gram_stray_answers_tests.rst)
+   * - K2
+     - The threshold swap moves cells to RVT until each path nears its margin. On release 1.2 at 941 ps the dispatch's load_group[6] kept +30.2 ps with 9 of 12 cells RVT, and the Gram gate enable +20.0 ps. A qualifier on every use of gram_rvalid adds an RVT gate of 38 to 48 ps at SS and about 10 ps of detour, 50 to 60 ps against 20 to 30, and sizing, threshold and buffering all change base layers.
+     - high
+     - Spare cells are LVT, and the swap leaves them so. The swap keeps about 80 ps at 833 ps on the control units' endpoints where the logic allows, and reports that margin by unit. The ECO registers its qualifier, so that gram_rvalid meets one spare OR gate more.
+     - The swap's margin report by unit, the ECO stage's timing of the touched paths before and after, and sign-off's slack on the ECO database.
+     - see the release notes of 1.4
+   * - K3
+     - The register port runs on cfg_clk with chain 15 to itself, and the register file's synchronizers and the wake path run on core_clk ahead of the root gate. A fix there with a spare flop behind the root gate forms an unlisted crossing or gets no edge at idle, and moving its clock pin in metal leaves it on a chain of another clock.
+     - medium
+     - Clusters by the register port have cfg_clk flops in chain 15, and clusters by the wake logic flops on the ungated core_clk.
+     - The floorplan check's spare table by clock and chain, and the scan shift check on both netlists.
+     - closed: 106 spare flops behind the root gate, 4 on the ungated core_clk and 4 on cfg_clk in chain 15, held by the floorplan check, which fails on a copy with a cluster missing; every chain of both netlists flushes
+   * - K4
+     - The command's ASAP7 DRC judged 88 of the die's 437 windows in release run r27, and the ECO's new shapes lie in a few windows around its clusters and along the rerouted nets. A fifth of the windows drawn at random would need about fourteen seeds to judge ten given windows.
+     - medium
+     - The ECO's record lists the windows that its shapes touch. The release runs the DRC check with two further seeds of the command, and the record says which of those windows were judged and which never were. The ECO stage stops on any router or antenna violation.
+     - The DRC runs listed in the ECO's record.
+     - see the release notes of 1.4

@@ -185,6 +185,9 @@ set gates [list \
 ]
 set flop_inputs [list $owed0_flop eco_owed0_next $owed1_flop eco_owed1_next $granted_flop $issued \
                      $ready_flop eco_answer_ready]
+# The patched RTL's register that each spare flop holds, for the equivalence check's register map.
+set flop_registers [list $owed0_flop {u_hypothesis.u_dispatch.owed[0]} $owed1_flop {u_hypothesis.u_dispatch.owed[1]} \
+                        $granted_flop u_hypothesis.u_dispatch.granted_last $ready_flop u_hypothesis.u_dispatch.answer_ready]
 
 # LOADS THAT MOVE
 # Every functional load of the answer moves to the qualified answer. Scan inputs, and hold buffers
@@ -328,6 +331,9 @@ foreach entry $used {
 }
 foreach {flop next} $flop_inputs {
     puts $file "cell [$flop getName] [[$flop getMaster] getName] [[[$flop findITerm D] getNet] getName]"
+}
+foreach {flop register} $flop_registers {
+    puts $file "register [$flop getName] $register"
 }
 foreach iterm $moved {
     puts $file "moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
