@@ -80,8 +80,8 @@ eco-record:
 # PROJECT CHECKS OF THE ECO
 # The base's checks, on the patched RTL and the ECO's netlist, parasitics and views. The floorplan
 # is the base's, which the ECO keeps. The prover's hints come from the synthesis of the patched RTL.
-# It found no relation for the spare flops under their own names (exit 2 after an hour's budget was
-# half spent), so its copy of the netlist names each spare flop that the ECO took after the register
+# It found no relation for the spare flops under their own names and ended without an answer (exit 2
+# after 308 s), so its copy of the netlist names each spare flop that the ECO took after the register
 # of the patched RTL that it holds, as the ECO stage records them.
 ECO_NETLIST = $(ECO_BUILD)/netlists/$(ECO_STAGE).v
 ECO_NAMED_NETLIST = $(ECO_BUILD)/netlists/$(ECO_STAGE)_registers.v
