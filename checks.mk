@@ -80,6 +80,11 @@ equivalence: $(EQUIVALENCE_HINT_SYNTH) $(EQUIVALENCE_NETLIST)
 	    { $(EQUIV_RUN) $(CURDIR)/$(EQUIVALENCE_JOB) || status=$$?; } && \
 	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
 
+# The final netlist, after the tree, repair, routing and the threshold swap, against the RTL.
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(NETLIST_DIR)/8_vt.v
+
 # CI
 # Every target runs, also after a failure, so that one run shows all that fails. Sign-off's function
 # checks, the longest, run beside the rest in a log of their own, which is printed once they end.
@@ -157,7 +162,7 @@ ci-floorplan:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 3
 ECO_DRC_SEEDS = 2 3
-RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-lanes check-views \
+RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence equivalence-final check-targets check-lanes check-views \
                         check-release-views check-report-link check-survivors check-gram-abort check-report-gate check-root-gate \
                         check-sram-gates check-idle-wake check-floorplan
 

@@ -93,8 +93,9 @@ ECO_CHECK = $(ECO_MAKE) NETLIST=$(ECO_NETLIST) PLACED_NETLIST=$(ECO_NETLIST) EQU
             EQUIVALENCE_HINT_RTL="$(ECO_RTL_FILES)" EQUIVALENCE_HINT_SYNTH=$(ECO_BUILD)/synth.v \
             FLOORPLAN_DEF=$(BASE_BUILD)/2_1_floorplan.def CTS_DEF=$(ECO_BUILD)/$(ECO_STAGE).def \
             CTS_SPEF=$(ECO_BUILD)/$(ECO_STAGE).spef
-ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-views \
-                    check-release-views check-gram-abort-eco
+ECO_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence check-targets check-lanes check-views \
+                    check-release-views check-report-link check-survivors check-gram-abort-eco check-report-gate \
+                    check-root-gate check-sram-gates check-idle-wake
 
 eco-checks:
 	@failed=0; \

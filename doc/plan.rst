@@ -709,6 +709,31 @@ At idle the gated flops and every spare gate cost only leakage, 7.6 uW for the 1
 
 The floorplan check holds the placed design to this table: the count of clusters and cells, the mix and names of every cluster, LVT cells with FIXED status, every cluster within 5.2 um of a grid point and no two at one point, 47 on the base grid and at least the given number within 25 um of each control unit's median, clear of the halos and the keep-out, inputs on the cluster's tie net with nothing else on it, gate outputs open, each cluster's flops on one clock traced to its port (through the root gate and no other gate, or ungated for the free core_clk and cfg_clk clusters, which lie within 25 um of their unit), and each flop in a chain of its clock.
 
+Gram answers after a stop
+-------------------------
+
+The dispatch reads one Gram word at a time and waits for it (read_waiting). An abort, report_begin or a reset stops the dispatch and clears read_waiting, but a read granted in that cycle or still waited for in it is answered by the store all the same. Up to release 1.3 the dispatch dropped such an answer only because the store answers two cycles after the grant and a restart takes at least three, so no new read can be waiting when it arrives.
+
+The release 1.4 ECO (the patch in eco/) makes the drop hold by the dispatch's own state, whatever the store's latency. The dispatch counts the answers owed for grants before the last cycle and registers the last cycle's grant. An answer is taken only while one answer is owed and no grant came in the last cycle, since only the last grant can be waited for and the store answers in grant order. That condition is registered (answer_ready), so gram_rvalid meets one gate more than in release 1.3. Every use of gram_rvalid in the dispatch takes the qualified answer: the bank loads, read_waiting, loaded and the Gram read of the next cycle. A reset clears the count, the grant register and answer_ready, as the store's reset drops its answers in flight.
+
+.. list-table:: Registers of the ECO (hypothesis_dispatch, on the unit clock)
+   :header-rows: 1
+
+   * - register
+     - next value
+     - reset
+   * - owed[1:0]
+     - owed + granted_last - gram_rvalid
+     - 0
+   * - granted_last
+     - the grant of this cycle (gram_rd_req and gram_rd_grant)
+     - 0
+   * - answer_ready
+     - owed's next value is 1 and no grant in this cycle
+     - 0
+
+Grants lie at least two cycles apart across a stop, so at most one answer is owed for every two cycles of the store's latency, and two bits hold the count for a store of up to six cycles. The registers run on the dispatch's unit clock, behind the root gate, and not on its control clock, which stops with the dispatch while answers may still be owed. The root gate's 16-cycle hold-over covers the store's two cycles.
+
 RTL freeze
 ----------
 
