@@ -22,14 +22,14 @@ r18 L3,3706a84,3,GDS and views; sign-off slack and electrical; project checks,19
 r19,eb9d38c,3,release 1.2: GDS and views; SIGNOFF PASS; project checks but the view comparison,22.3 (sign-off),0,12.7 (sign-off FF),5 tracks at global route (none short),0,0,99106,16755,222.4 x 185.2,r19_release_1_2.rst
 r20,9d40bd0,3,release 1.2: GDS and views; SIGNOFF PASS; every project check,22.3 (sign-off),0,12.7 (sign-off FF),5 tracks at global route (none short),0,0,99106,16755,222.4 x 185.2,r20_release_1_2.rst
 r21,fadf49e (database of 9d40bd0),3,release 1.2's routed database timed at 833 ps (before and after its threshold swap),-89.6 / -88.9 (flow),-82.3 ns / -354.8 ns,,,,,116833,,222.4 x 185.2,r21_period_study.rst
-r22 L1,7d9782a,3,threshold swap; sign-off slack clocks electrical sdc constrained,2.7 (sign-off),0,13.5 (sign-off FF),,0,not run,103564,,222.4 x 185.2,r22_release_1_3_layouts.rst
-r22 L2,e03a87e,3,threshold swap,6.3 (flow),0,13.3 (flow FF),,0,not run,103343,,222.4 x 185.2,r22_release_1_3_layouts.rst
-r22 L3,ff733b5,3,threshold swap,13.0 (flow),0,12.8 (flow FF),,0,not run,102107,,222.4 x 185.2,r22_release_1_3_layouts.rst
-r22 L4,a2cb779,3,threshold swap; views; project checks (release run r23 rebuilt it),2.9 (flow),0,13.1 (flow FF),,0,not run,103453,,222.4 x 185.2,r22_release_1_3_layouts.rst
-r23,b573e5d,3,release 1.3: GDS and views; SIGNOFF FAIL on rtl alone (listed as tool); every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r23_release_1_3.rst
+r22 L1,7d9782a,3,threshold swap; sign-off slack clocks electrical sdc constrained,2.7 (sign-off),0,13.5 (sign-off FF),2 tracks at global route (none short) and 1 after repair,0,not run,103564,17274,222.4 x 185.2,r22_release_1_3_layouts.rst
+r22 L2,e03a87e,3,threshold swap,6.3 (flow),0,13.3 (flow FF),none at global route and none after repair,0,not run,103343,17311,222.4 x 185.2,r22_release_1_3_layouts.rst
+r22 L3,ff733b5,3,threshold swap,13.0 (flow),0,12.8 (flow FF),2 tracks at global route (none short) and 1 after repair,0,not run,102107,17160,222.4 x 185.2,r22_release_1_3_layouts.rst
+r22 L4,a2cb779,3,threshold swap; views; project checks (release run r23 rebuilt it),2.9 (flow),0,13.1 (flow FF),3 tracks at global route (none short) and after repair not in the logs,0,not run,103453,17305,222.4 x 185.2,r22_release_1_3_layouts.rst
+r23,b573e5d,3,release 1.3: GDS and views; SIGNOFF FAIL on rtl alone (listed as tool); every project check,8.8 (sign-off),0,12.8 (sign-off FF),3 tracks at global route (none short) and after repair not in the logs,0,0,103447,17305,222.4 x 185.2,r23_release_1_3.rst
 r24,b573e5d (r23's database),3,sign-off rtl alone with patience = 3: PASS 7 of 7,,,,,,,103447,,222.4 x 185.2,r23_release_1_3.rst
 r25,df0ec81,3,release 1.3 with patience = 3: stopped after 18 minutes to take the survivor cases in,,,,,,,,,,r25_r27_release_1_3.rst
-r26,e7ac6e0,3,release 1.3 with the survivor cases: SIGNOFF FAIL on rtl alone (its pending row over a passing item); every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
-r27,c5547f6,3,release 1.3: GDS and views; SIGNOFF PASS; every project check,8.8 (sign-off),0,12.8 (sign-off FF),,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
-r28,c5547f6,3,release 1.3 rebuilt on a replaced machine: views byte for byte as r27's; no sign-off,,,,,,,103447,17305,222.4 x 185.2,r28_rebuild_on_replaced_machine.rst
-r29,e1ce2ef,3,release 1.3's placement from the clock tree with rpt_ready's hold margin at 5 ps and the swap keeping 80 ps on the control units: to 8_vt; no sign-off,16.0,0,12.0,,,,,,222.4 x 185.2,r29_swap_margin_and_rpt_ready.rst
+r26,e7ac6e0,3,release 1.3 with the survivor cases: SIGNOFF FAIL on rtl alone (its pending row over a passing item); every project check,8.8 (sign-off),0,12.8 (sign-off FF),3 tracks at global route (none short) and after repair not in the logs,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
+r27,c5547f6,3,release 1.3: GDS and views; SIGNOFF PASS; every project check,8.8 (sign-off),0,12.8 (sign-off FF),3 tracks at global route (none short) and after repair not in the logs,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
+r28,c5547f6,3,release 1.3 rebuilt on a replaced machine: views byte for byte as r27's; no sign-off,,,,3 tracks at global route (none short) and after repair not in the logs,,,103447,17305,222.4 x 185.2,r28_rebuild_on_replaced_machine.rst
+r29,e1ce2ef,3,release 1.3's placement from the clock tree with rpt_ready's hold margin at 5 ps and the swap keeping 80 ps on the control units: to 8_vt; no sign-off,16.0,0,12.0,none at global route and after repair not in the logs,,,,17353,222.4 x 185.2,r29_swap_margin_and_rpt_ready.rst
