@@ -370,11 +370,14 @@ set read_valid_before [read_valid_slacks]
 
 # CANDIDATES
 # Clock buffers and clock gates keep their cells, so that the tree's latency and skew stay as
-# built, and so does the scan enable tree, which the flow marked dont_touch. Every other standard
-# cell may step from SL to L and from L to R.
+# built, and so does the scan enable tree, which the flow marked dont_touch. Cells that drive an
+# output port keep theirs too, since the swap looks at slack and not at slew: an RVT scan_out
+# buffer left a 39 fF wire to its pin at 320.8 ps of slew at SS, over the 320 ps limit. Every other
+# standard cell may step from SL to L and from L to R.
 set next_threshold {SL L L R}
 set cell_pins {}
 set spares 0
+set port_drivers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     # Spare cells stay LVT for the ECO. The spare gates are dont_touch, the spare flops are not.
@@ -386,19 +389,25 @@ foreach inst [$block getInsts] {
     if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName]]} continue
     set pins {}
     set clock_cell 0
+    set port_driver 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         if {[$iterm isOutputSignal] && [sta::is_clock $pin]} {
             set clock_cell 1
         }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+            set port_driver 1
+        }
         lappend pins $pin
     }
-    if {!$clock_cell} {
+    if {$port_driver} {
+        incr port_drivers
+    } elseif {!$clock_cell} {
         dict set cell_pins $inst $pins
     }
 }
-puts "vt: [dict size $cell_pins] cells off the clock network, $spares spare cells left out"
+puts "vt: [dict size $cell_pins] cells off the clock network, $spares spare cells and $port_drivers port drivers left out"
 
 proc higher_master {db inst thresholds} {
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base threshold] || $threshold ni $thresholds} {
