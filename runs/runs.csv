@@ -33,3 +33,6 @@ r26,e7ac6e0,3,release 1.3 with the survivor cases: SIGNOFF FAIL on rtl alone (it
 r27,c5547f6,3,release 1.3: GDS and views; SIGNOFF PASS; every project check,8.8 (sign-off),0,12.8 (sign-off FF),3 tracks at global route (none short) and after repair not in the logs,0,0,103447,17305,222.4 x 185.2,r25_r27_release_1_3.rst
 r28,c5547f6,3,release 1.3 rebuilt on a replaced machine: views byte for byte as r27's; no sign-off,,,,3 tracks at global route (none short) and after repair not in the logs,,,103447,17305,222.4 x 185.2,r28_rebuild_on_replaced_machine.rst
 r29,e1ce2ef,3,release 1.3's placement from the clock tree with rpt_ready's hold margin at 5 ps and the swap keeping 80 ps on the control units: to 8_vt; no sign-off,16.0,0,12.0,none at global route and after repair not in the logs,,,,17353,222.4 x 185.2,r29_swap_margin_and_rpt_ready.rst
+r30 B1,6b0b8ce,3,base with 57 spare clusters and release 1.3's swap: to 8_vt; ECO trials on it; no sign-off,12.2 (flow),0,13.8 (flow FF),5 tracks at global route (none short),0,not run,103447,17411,222.4 x 185.2,r30_spare_base_and_eco.rst
+r30 B2,5b52e15,3,base with rpt_ready's hold margin and the swap's control margin: to 8_vt and the ECO; sign-off slack passes and electrical fails on one slew,13.8 (flow),0,13.2 (flow FF),3 tracks at global route (none short),0,not run,103447,17353,222.4 x 185.2,r30_spare_base_and_eco.rst
+r30 B3,47d8ecc,3,base with port drivers kept from the swap: to 8_vt and the ECO (built again by r31),13.8 (flow),0,13.2 (flow FF),3 tracks at global route (none short),0,not run,103447,17353,222.4 x 185.2,r30_spare_base_and_eco.rst
