@@ -116,9 +116,10 @@ check-eco-views:
 	exit $$status
 
 # PICTURE
+# The routed ECO with the spare clusters highlighted, at the size of the README's picture.
 eco-picture: $(ECO_BUILD)/$(ECO_STAGE).odb
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(ECO_STAGE).def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
-	    PICTURE_PNG=$(ECO_BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(ECO_STAGE).def PICTURE_POWER=0 PICTURE_RESOLUTION=0.347 \
+	    PICTURE_HIGHLIGHT='spare_c*' PICTURE_PNG=$(ECO_BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl
 
 # The stray-answer check reads the patched copy.
 check-gram-abort-eco: $(ECO_SOURCE)/patched

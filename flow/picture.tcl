@@ -15,6 +15,14 @@ set view [list \
     "gui::set_display_controls {Layers/*} visible true" \
     "gui::set_display_controls {Nets/Power} visible $power" \
     "gui::set_display_controls {Nets/Ground} visible $power" \
-    "gui::set_display_controls {Instances/Physical/*} visible false" \
-    "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"]
+    "gui::set_display_controls {Instances/Physical/*} visible false"]
+# Instances named by the pattern, such as the spare cells, are drawn highlighted, with the wires
+# above M3 hidden so that the highlight shows.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach layer {M4 V4 M5 V5 M6 V6 M7 V7} {
+        lappend view "gui::set_display_controls {Layers/$layer} visible false"
+    }
+    lappend view "select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 2"
+}
+lappend view "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"
 gui::show [join $view "\n"] false
