@@ -5,15 +5,14 @@ csi_engine is the interference-aware rank and CQI engine of the modem. It takes 
 
 The modem instantiates the block twice, once per component-carrier group. Both copies are the same layout and use the same views. We deliver GDS, a LEF abstract, Liberty timing models at SS and FF, the final netlist, its SPEF and the SDC of each mode, with a functional SDC for each speed bin.
 
-These notes cover release 1.3. It closes the block of release 1.2 at 833 ps, so that one routed database serves two speed bins: the fast bin at 833 ps and the base bin at the requirements' 941 ps. It is a new RTL and a new layout in the outline of release 1.2. rpt_ready now meets one 2:1 multiplexer a bit, and each rpt\_ port has a register of its own. The hypothesis engines hold their products apart across their stages, and each SRAM clock gate takes a registered look-ahead of its macro's access. The function, the ports, the wake behaviour of the root clock gate, the outline, the pins, the keep-out, the power grid and the scan architecture are those of release 1.2, and the LEF is the same byte for byte. What changes for the modem:
+These notes cover release 1.4. It gives the block a spare-cell base and proves it with one metal-only ECO. The base is release 1.3's RTL laid out again in the same outline, with 57 clusters of spare cells placed by the flow (see Spare cells and metal-only ECOs). The ECO is a script on the base's routed database that connects spare cells by metal and vias alone, and it makes the Gram answers of reads that an abort, report_begin or a reset cut off drop by the dispatch's own state (specification, "Gram answers after a stop"). The hand-off views are the ECO database's, written from stage 9_eco in build/csi_engine_eco/, and ``make views eco-views`` builds them. The function at the ports, the pins, the keep-out, the power grid, the scan architecture and both speed bins are those of release 1.3, and the LEF is the same byte for byte. What changes for the modem:
 
-- The constraints. The fast bin's functional SDC runs core_clk at 833 ps, the port budgets stay the same absolute delays, and the base bin has an SDC view of its own (see Speed bins).
-- The timing models' minimum period, 814.5 ps at SS where release 1.2's was 921.1 ps, and their clock-tree arcs (see Views).
-- The port arcs. The mean clock arrival of the registers stays within 1.3 ps of release 1.2's, but 2,098 of the 2,328 port arcs of the two corners move by more than 2 ps with the new paths between the pins and the registers (see Port arcs that moved).
-- The modem's margins at the ports, which lose the 108 ps of the shorter period in the fast bin. None is negative at the clocking of release 1.2's hand-off, so the fast bin adds no condition on the modem's clocking (see Margins at the modem's register clocking).
-- The reading of that clocking. The figure that release 1.2's notes gave as the block's mean register arrival after its core_clk pin counts from the ideal edge ahead of the SDC's driving cell. Counted from the pin, the block's registers take the edge 5.2 ps (SS) and 3.3 ps (FF) before the stated clocking in release 1.3 (see Clocks).
-- The power of each copy in each bin (see Power). An idle copy draws 2.79 mW at SS as the modem sees it in the fast bin and 2.78 mW in the base bin, where release 1.2 drew 2.46 mW.
-- The block's signal wires over the keep-out square, which now reach 11.5 um into it on M5 to M7 (see Keep-out).
+- The port arcs, a little. The layout is new, so the paths between the pins and the registers moved, and ``make check-release-views`` lists every arc that moved by more than 2 ps against release 1.3's. The mean clock arrival of the registers is held within 5 ps of release 1.3's.
+- rpt_ready's path into the report registers, the fast bin's worst in release 1.3, no longer carries the 66 ps hold buffer that the flow's hold margin put there, so its setup margin at the modem grows.
+- The power of each copy, by the spare cells and the new layout (see Power and the release notes).
+- The scan chains, which now hold the spare flops: 114 more flops, 4 of them in chain 15.
+
+Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.4's figures are in the release notes and the README, from release run r31.
 
 Speed bins
 ----------
@@ -56,7 +55,7 @@ The uncertainty (28 ps of setup on core_clk, 120 ps on cfg_clk, 8 ps of hold on 
 Views
 -----
 
-Release 1.3 has no ECO stage. Every view is written from the threshold swap (stage 8_vt) and lies in build/csi_engine/, and ``make views`` builds them all. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
+The hand-off views of release 1.4 are the ECO's. They are written from stage 9_eco by the same rules that write the base's from its threshold swap (stage 8_vt), and lie in build/csi_engine_eco/, which ``make eco-views`` fills. The file names below are the base's. The ECO's are the same with 9_eco in place of 8_vt. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -970,6 +969,42 @@ The kit's SRAM macros (fakeram_256x128 and fakeram_256x64) have a typical-only L
 - The SRAM clock pins' arrival and slew, which depend on the macros' clock pin load in that view (see Clocks).
 - The SRAMs' power, which their view charges on every clock edge that reaches the macro. The gates pass only the edges of accesses, so the view charges those edges and the macros' leakage.
 - The static drop, computed with the requirements' estimates of 2.5 mW per 256x128 and 1.5 mW per 256x64 macro.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The block carries 1,026 spare cells in 57 clusters of 18 for changes made in metal alone. The specification's section "Spare cells" gives the mix, the grids and the naming rule, and the floorplan check holds the placed design to it.
+
+.. list-table:: Spare cells of release 1.4's base
+   :header-rows: 1
+
+   * - clusters
+     - clock of the spare flops
+     - flops
+     - chains
+   * - 53, on the 25 um grid and by the control units on the 12.5 um grid
+     - core_clk behind the root gate
+     - 106
+     - 0 to 14
+   * - 2, by the wake logic
+     - core_clk ahead of the root gate
+     - 4
+     - 0 to 14
+   * - 2, by the register port
+     - cfg_clk
+     - 4
+     - 15
+
+Every spare is LVT and stays so through the threshold swap. Its inputs sit on the cluster's own tie net (spare_cNN_low, from TIELOx1 spare_cNN_tie), its outputs are open, and the gates, ties and tie nets are dont_touch. A spare flop shifts in its chain and loads its tied D in capture. At idle the spares cost about 13 uW at SS, mostly the 8 flops on the free clocks.
+
+A metal-only ECO on this block is made as flow/eco_metal.tcl makes release 1.4's:
+
+- The RTL change is a patch in eco/, which make applies to a copy of rtl/. Synthesis of the copy gives sign-off's reference netlist, and the ECO's gates are written by hand from the change, in the cell types of a cluster. A flop of the change takes a spare flop of the same clock as the logic it joins, since a spare flop's clock cannot be moved without changing the tree.
+- The script reads the base's routed database after the threshold swap (8_vt), finds the nets of the change by query, takes the free spares nearest to them, clears dont_touch on them and on their tie nets, and connects their pins inside an incremental global route. Every touched net loses its wires and is routed again by the detailed router. The script stops on any router or antenna violation, and on any cell added, removed, moved or changed.
+- The equivalence checker needs a map from each spare flop taken to the register of the patched RTL that it holds. The script writes it into reports/9_eco_changes.txt.
+- signoff/csi_engine_eco.toml signs the ECO off with the same limits and a [frozen] table on the base's routed DEF that keeps ports, pins, pin order, outline, placement, base layers and the clock tree. ``make eco-record`` lists the spares used, the nets rerouted, the shapes changed on each metal and via layer, and the 10 um DRC windows that those shapes touch, with the windows that each DRC run of sign-off judged.
+
+The router reroutes each touched net whole, so the change reaches every layer that the touched nets used: release 1.4's ECO changes 12 layers from V1 to M7 (run r30). A mask count below that needs the old wires of the touched nets kept and only the new connections routed.
 
 Estimator link
 --------------
