@@ -117,14 +117,14 @@ module gram_stray_tb;
 
   // GRAM COUNT
   always @(posedge clk) begin
-    gram_count <= gram_count_next;
+    gram_count <= #1 gram_count_next;
   end
 
   assign gram_count_next = (reset || report_begin) ? '0 : gram_count + 9'(write_req && write_grant);
 
   // RESULTS
   always @(posedge clk) begin
-    result_ready <= 1'b1;
+    result_ready <= #1 1'b1;
     if (!reset && result_valid && result_ready) begin
       int index;
       index = 32 * int'(result_group) + int'(result_hyp);
@@ -170,6 +170,20 @@ module gram_stray_tb;
     end
   end
 
+  // MID-CYCLE SAMPLES
+  // The grant, the wait and the predicted request of each cycle, taken at the falling edge and read
+  // at the rising edge that ends the cycle. Read at the rising edge itself, they race the gated
+  // clocks' registers in the simulator that sign-off runs.
+  logic granted_in_cycle;
+  logic waiting_in_cycle;
+  logic request_next_in_cycle;
+
+  always @(negedge clk) begin
+    granted_in_cycle      <= gram_rd_req && gram_rd_grant;
+    waiting_in_cycle      <= u_dut.u_dispatch.read_waiting && !gram_rvalid;
+    request_next_in_cycle <= gram_rd_req_next;
+  end
+
   function automatic void compare_traces(string what, int reference [$], int observed [$]);
     if (reference.size() != observed.size()) begin
       $error("%0d %s after the cut, %0d in the reference report", observed.size(), what, reference.size());
@@ -201,51 +215,51 @@ module gram_stray_tb;
 
     foreach (seen[index]) seen[index] = 1'b0;
     received     = 0;
-    abort        <= with_abort;
-    report_begin <= 1'b1;
+    abort        <= #1 with_abort;
+    report_begin <= #1 1'b1;
     @(posedge clk);
     if (begin_cuts) begin
       check_cut(with_abort ? "report_begin with abort" : "report_begin");
     end
     begin_cycle  = cycle;
     trace_kind   = kind;
-    abort        <= 1'b0;
-    report_begin <= 1'b0;
-    groups_known <= 1'b1;
-    num_groups   <= 9'(groups);
+    abort        <= #1 1'b0;
+    report_begin <= #1 1'b0;
+    groups_known <= #1 1'b1;
+    num_groups   <= #1 9'(groups);
     written = 0;
     granted = 0;
     waited  = 0;
     just_granted = 1'b0;
     forever begin
-      if (cut != CUT_NONE && (cut_delay == 0 ? (gram_rd_req_next && granted == cut_at - 1)
+      if (cut != CUT_NONE && (cut_delay == 0 ? (request_next_in_cycle && granted == cut_at - 1)
                                              : (just_granted && granted == cut_at))) begin
-        write_req <= 1'b0;
-        if (cut == CUT_ABORT) abort <= 1'b1;
-        if (cut == CUT_RESET) reset <= 1'b1;
+        write_req <= #1 1'b0;
+        if (cut == CUT_ABORT) abort <= #1 1'b1;
+        if (cut == CUT_RESET) reset <= #1 1'b1;
         trace_kind = 0;
         return;
-      end else if (gram_rd_req_next || written == groups) begin
-        write_req <= 1'b0;
+      end else if (request_next_in_cycle || written == groups) begin
+        write_req <= #1 1'b0;
       end else begin
-        write_req  <= 1'b1;
-        write_addr <= 8'(written);
-        write_data <= gram_words[written];
+        write_req  <= #1 1'b1;
+        write_addr <= #1 8'(written);
+        write_data <= #1 gram_words[written];
       end
       @(posedge clk);
-      groups_known <= 1'b0;
-      just_granted = gram_rd_req && gram_rd_grant;
+      groups_known <= #1 1'b0;
+      just_granted = granted_in_cycle;
       if (write_req && write_grant) written++;
       if (just_granted) granted++;
       waited++;
       if (cut == CUT_NONE && received == groups * 32) begin
-        write_req <= 1'b0;
+        write_req <= #1 1'b0;
         break;
       end
       if (waited == RESULT_LIMIT) begin
         $error("%0d of %0d results and %0d grants after %0d cycles", received, groups * 32, granted, waited);
         failed++;
-        write_req <= 1'b0;
+        write_req <= #1 1'b0;
         break;
       end
     end
@@ -260,10 +274,10 @@ module gram_stray_tb;
   // Called at the edge that ends the cut's cycle, which must hold the grant it cuts off, or with
   // cut_delay = 1 the wait for the word of the grant before it.
   function automatic void check_cut(string what);
-    if (cut_delay == 0 && gram_rd_req && gram_rd_grant) begin
+    if (cut_delay == 0 && granted_in_cycle) begin
       cuts++;
       $display("%s at cycle %0d cuts off the read of word %0d granted in that cycle", what, cycle, gram_rd_addr);
-    end else if (cut_delay == 1 && u_dut.u_dispatch.read_waiting && !gram_rvalid) begin
+    end else if (cut_delay == 1 && waiting_in_cycle) begin
       cuts++;
       $display("%s at cycle %0d cuts off the read granted in the cycle before", what, cycle);
     end else begin
@@ -274,7 +288,7 @@ module gram_stray_tb;
 
   task automatic hold_reset();
     repeat (reset_cycles - 1) @(posedge clk);
-    reset <= 1'b0;
+    reset <= #1 1'b0;
     repeat (3) @(posedge clk);
   endtask
 
@@ -332,7 +346,7 @@ module gram_stray_tb;
     cuts         = 0;
     trace_kind   = 0;
     repeat (20) @(posedge clk);
-    reset <= 1'b0;
+    reset <= #1 1'b0;
     repeat (3) @(posedge clk);
 
     // REFERENCE REPORT
@@ -368,7 +382,7 @@ module gram_stray_tb;
         report(CUT_ABORT, cut_grant, 0);
         @(posedge clk);
         check_cut("abort");
-        abort <= 1'b0;
+        abort <= #1 1'b0;
         repeat (idle_cycles) @(posedge clk);
       end
       "reset_cut": begin
@@ -382,8 +396,8 @@ module gram_stray_tb;
         report(CUT_ABORT, cut_grant, 0);
         @(posedge clk);
         check_cut("abort");
-        abort <= 1'b0;
-        reset <= 1'b1;
+        abort <= #1 1'b0;
+        reset <= #1 1'b1;
         @(posedge clk);
         hold_reset();
       end
