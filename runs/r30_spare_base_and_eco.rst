@@ -65,6 +65,33 @@ The swap's margin by unit on B3 (reports/8_vt_margin.txt):
 
 The formatter's registers are held by rpt_ready's select and had 32.8 ps before the swap, and the two look-ahead registers by the other requesters of their stores.
 
+Cost of the spares
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spares
+     - share
+   * - cells
+     - 1,026 in 57 clusters (114 flops, 57 ties)
+     - 0.8% of the 122,950 placed cells, 1.0% of the 103,447 synthesized
+   * - cell area
+     - 123.8 um2, by the cells' LEF sizes on B3
+     - 0.7% of sign-off's 17,477 um2
+   * - leakage at SS
+     - 7.6 uW for all 1,026 (0.8 uW at TT)
+     - 0.6% of the base's 1.212 mW of cell leakage
+   * - idle power at SS
+     - about 13 uW, the leakage with the clock pins of the 8 flops on the free core_clk and on cfg_clk
+     - 0.6% of release 1.3's idle power
+   * - power while the core runs, SS
+     - about 0.12 mW, the 106 flops behind the root gate
+     - 
+
+The leakage and the clock-pin power are a power report on B1's routed layout before the swap, with every net but the clocks held still (specification, "Spare cells"). The base's placement, clock tree and routing absorbed the clusters: setup after the swap came out +12.2 ps on B1 against +2.9 ps for release 1.3's flow on the same RTL, with 5 overflowing tracks at global route against 3.
+
 ECO trials
 ----------
 
