@@ -240,7 +240,12 @@ module gram_stray_check #(
   endfunction
 
   // SUMMARY
-  final begin
+  // The bench prints it before its own verdict, whose line must come last. The final block prints it
+  // only for a run that ends otherwise.
+  bit summarized;
+
+  function automatic void summary();
+    summarized = 1'b1;
     if (misses() == 0 && grants > 0) begin
       $display("GRAM_STRAY PASS %s: %0d grants, %0d answered, %0d cut off (%0d by abort, %0d by report_begin, %0d by reset), %0d stray answers not loaded, %0d owed at once, %0d dropped by reset, %0d words loaded, %0d aborts, %0d report_begins, %0d resets after the first",
                instance_name, grants, answers, cut_by_abort + cut_by_report_begin + cut_by_reset, cut_by_abort,
@@ -252,6 +257,12 @@ module gram_stray_check #(
                cut_by_report_begin, cut_by_reset, loads, stray_loads, loads_without_answer, wrong_address,
                words_dropped, unrequested, unanswered, mispredicted, unknown);
       $error("GRAM_STRAY FAIL %s: %0d misses", instance_name, misses());
+    end
+  endfunction
+
+  final begin
+    if (!summarized) begin
+      summary();
     end
   end
 

@@ -422,10 +422,13 @@ module gram_stray_tb;
 
     $display("scenario %s, case %s, cut %0d cycle(s) after grant %0d: %0d reads cut off, %0d results after the cut, %0d grants and %0d loads as traced, %0d failures",
              scenario, case_name, cut_delay, cut_grant, cuts, received, final_grants.size(), final_loads.size(), failed);
+    u_dut.u_dispatch.u_gram_stray_check.summary();
     if (failed == 0) begin
       $display("PASS");
+      $display("BENCH PASS");
     end else begin
       $display("FAIL");
+      $display("BENCH FAIL");
     end
     $finish;
   end
