@@ -322,7 +322,7 @@ The plan for a spare-cell base and one metal-only ECO on it was read once agains
      - high
      - Spare cells are LVT, and the swap leaves them so. The swap keeps about 80 ps at 833 ps on the control units' endpoints where the logic allows, and reports that margin by unit. The ECO registers its qualifier, so that gram_rvalid meets one spare OR gate more.
      - The swap's margin report by unit, the ECO stage's timing of the touched paths before and after, and sign-off's slack on the ECO database.
-     - see the release notes of 1.4
+     - closed: the swap keeps 80.4 ps or more on every control unit but the report formatter (32.8 ps before the swap, held by rpt_ready's select) and two SRAM look-ahead registers (66.1 ps before); the ECO's touched paths keep +96.3 ps of setup and +39.0 ps of hold, and sign-off reads +19.5 ps of setup on the ECO database, as on the base (runs r30 and r32)
    * - K3
      - The register port runs on cfg_clk with chain 15 to itself, and the register file's synchronizers and the wake path run on core_clk ahead of the root gate. A fix there with a spare flop behind the root gate forms an unlisted crossing or gets no edge at idle, and moving its clock pin in metal leaves it on a chain of another clock.
      - medium
@@ -334,4 +334,4 @@ The plan for a spare-cell base and one metal-only ECO on it was read once agains
      - medium
      - The ECO's record lists the windows that its shapes touch. The release runs the DRC check with two further seeds of the command, and the record says which of those windows were judged and which never were. The ECO stage stops on any router or antenna violation.
      - The DRC runs listed in the ECO's record.
-     - see the release notes of 1.4
+     - open: the ECO's shapes touch 15 windows. The DRC check of release run r32 judged 4 of them with no marker in a judged rule, and its runs with seeds 2 and 3 had not ended when the record was written, so 11 windows stand unjudged (runs/r31_r32_release_1_4.rst)

@@ -1,6 +1,96 @@
 csi_engine release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 gives the block a spare-cell base and proves it with one metal-only ECO. It has two databases, as releases 1.0 and 1.1 had. The base is release 1.3's RTL laid out again in the same outline with 57 clusters of spare cells. The ECO database, the hand-off, is a script on the base's routed database that connects 20 of those spares by metal and vias alone, so that a Gram answer of a read that an abort, report_begin or a reset cut off is dropped by the dispatch's own state, whatever the store's latency. Both are built and judged by one ``make signoff`` run from a clean checkout of commit ae2b31b, run r32, beside the locked files. Run r32 read SIGNOFF PASS on the base and SIGNOFF FAIL on the ECO, whose coverage and mutants checks stopped in error because the ECO's stray-answer bench ended its runs on its checker's summary line and not on BENCH PASS. Every other check of both databases passed, and every project check of both. Release 1.4 is therefore not signed off: the two checks of the ECO stand in the pending list, and the bench that ends on BENCH PASS (commit 4945a23) has not been judged by a whole sign-off. Release 1.3 stays buildable and signed off from commit c5547f6.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells (design review K3): 57 clusters of 18 LVT cells, 1,026 in all, placed by query after the first global placement and before the chains are stitched and the tree is built. 47 stand on a 25 um grid and 10 on a 12.5 um grid by the control units. Their flops are scan flops in the chains of their own clock: 106 behind the root gate, 4 on the free core_clk by the wake logic and 4 on cfg_clk in chain 15. The floorplan check holds the placed design to the specification's spare-cell table and fails on a copy with a cluster missing.
+- Threshold swap (K2): every spare stays LVT, and the swap keeps 80 ps of setup at 833 ps on the control units' endpoints where their logic allows, with a report of the margin by unit. Cells that drive an output port keep their threshold, since the swap reads slack and not slew.
+- rpt_ready: the hold repair keeps 5 ps on rpt_ready instead of the flow's 15 ps. The check at FF needs about 42 ps through the select, which the path has without a buffer, and the 66 ps buffer (SS) that the flow's margin put into release 1.3's fan-out is gone (run r29).
+- ECO (K1): the dispatch counts the Gram answers owed for its grants, registers the last cycle's grant and registers whether an answer now is the last grant's. Every use of gram_rvalid takes that qualified answer, through one spare OR2. The RTL change is eco/gram_stray_answers.patch, and flow/eco_metal.tcl makes it in metal on 16 spare gates and 4 spare flops (specification, "Gram answers after a stop").
+- ECO sign-off: signoff/csi_engine_eco.toml, with the same limits, the ECO's stray-answer bench as an extra bench, four faults of the change and a [frozen] table on the base's routed DEF that keeps ports, pins, pin order, outline, placement, base layers and the clock tree.
+- Verification: ``make check-gram-abort-eco`` runs check-gram-abort's runs and nine stray-answer runs on the patched RTL, each with the store as it is and with a planted store that answers two cycles late, on which release 1.3's dispatch loads the stray word. It runs in CI. The equivalence checker proves the base's placed and final netlists equal to release 1.3's RTL and the ECO's netlist equal to the patched RTL.
+- Release comparison: the views are held to release 1.3's (tests/fixtures/release_1_3).
+
+For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.3, and the hand-off views are the ECO's (build/csi_engine_eco/). The mean clock arrival of core_clk's registers moved by -1.7 ps at SS and -1.9 ps at FF against release 1.3, 1,920 port arcs of the two corners moved by more than 2 ps, and every margin of the modem stays positive at 833 ps at the clocking of release 1.2's hand-off. rpt_ready's setup margin at SS grows from 54.8 to 80.9 ps, and the rpt\_ outputs' hold margin at FF falls from 41.0 to 35.3 ps. The scan chains carry 114 more flops (integration notes, "Spare cells and metal-only ECOs").
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 from its release run r27, release 1.4 from run r32. Where the base and the ECO differ, both are given. SRAM figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (r27)
+     - 1.4 (r32)
+   * - setup slack at SS, functional mode, 833 ps
+     - +8.8 ps
+     - +19.5 ps, base and ECO
+   * - hold slack at FF
+     - +12.8 ps
+     - +13.2 ps
+   * - standard cells at idle, SS, base bin (941 ps)
+     - 2.002 mW (11.4%), limit 13.5%
+     - 1.995 mW (11.0%)
+   * - standard cells at full load, SS, base bin
+     - 17.539 mW
+     - 18.088 mW, limit 18.559 mW
+   * - one report per slot, SS, fast and base bin
+     - 38.6%, 43.0%
+     - 38.4%, 42.8%
+   * - cell leakage at SS after the swap, without the SRAMs
+     - 1.202 mW
+     - 1.212 mW
+   * - SLVT share
+     - 8.42%
+     - 7.86%
+   * - gated flops
+     - 99.22% (15,052 of 15,170)
+     - 99.18% (15,158 of 15,284)
+   * - mean clock arrival of core_clk's registers
+     - 282.1 ps at SS, 172.1 ps at FF
+     - 280.4 ps at SS, 170.2 ps at FF
+   * - placed cells, cell area (sign-off)
+     - 121,654, 17,305 um2
+     - 122,950, 17,477 um2
+   * - static drop at SS
+     - 1.15% (7.2 mV)
+     - 1.17% (7.4 mV)
+   * - spare cells
+     - none
+     - 1,026 in 57 clusters, 114 of them flops
+   * - ECO
+     - none
+     - 16 spare gates and 4 spare flops, 25 nets rerouted, 12 layers changed, no cell added, removed, moved or resized
+   * - LEF
+     - release 1.2's byte for byte
+     - release 1.3's byte for byte, base and ECO
+
+The full-load power of the base bin rose by 0.549 mW. The 106 spare flops behind the root gate see every edge while the core runs (about 0.12 mW at SS), and the swap now leaves more cells of the control units at LVT to keep their 80 ps.
+
+Open items of 1.4
+~~~~~~~~~~~~~~~~~
+
+- The ECO changes 12 mask layers, every signal layer from V1 to M7, where the plan aimed at the fewest. The router reroutes each touched net whole, and the reset copy that the ECO's two NOR2s join, with the read valid and grant nets, carries most of the shapes on M5 to M7. Routing only the new connections on M2 to M4, with the old wires kept, was not tried.
+- Of the 15 DRC windows of 10 um that the ECO's shapes touch, 11 were judged by none of the DRC runs that ended. Sign-off's own run judged 4, and the runs with seeds 2 and 3 had not ended when the record was written (run r32).
+- The count of Gram answers owed has two bits, so the drop holds for a store of up to six cycles, not for every latency. No run owes three answers at once, since the planted store is two cycles late.
+- The swap keeps less than 80 ps on 133 report registers, which rpt_ready's select holds at 32.8 ps, and on two SRAM look-ahead registers, which the other requesters hold at 66.1 ps; both were under 80 ps before the swap.
+- The base's port-register skew after the tree, with estimated wires, is 41.6 ps on the est\_ registers against the limit of 41.7 ps. Sign-off reads 12.3 ps on the routed block.
+- The stray-answer runs with the late store run on the project's simulator alone, since they need a planted store.
+- The open items of 1.3 stand: the rank-1 rounding constant and the SRAM look-ahead terms that no locked run catches, and survivors 22 and 23.
+
+Building releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is built and signed off from a clean checkout of commit c5547f6 with ``make signoff SIGNOFF_ARGS=--record``, as run r27 did. The older releases are built as the section of release 1.3 says.
+
 Release 1.3
 -----------
 
