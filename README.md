@@ -57,6 +57,7 @@ Closed:
 - The tests outside the locked testbench: the stray-answer bench as an extra bench of the ECO's sign-off and on the project's simulator, the floorplan check of the spares, the scan shift check on both netlists, the equivalence checker on the base's placed and final netlists and on the ECO's, and the locked bench on both netlists in sign-off.
 
 Open:
+- The ECO's coverage and mutants checks (signoff/pending): the stray-answer bench that ends on BENCH PASS (commit 4945a23) passed both in a run of those checks alone (83.3% of all and 95.0% of control mutants by the locked bench alone), but no whole release run has judged it. A `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a commit at or after 4945a23 is the step that remains to sign release 1.4 off.
 - The ECO changes 12 mask layers, V1 to M7, because the router reroutes each touched net whole. A route of the new connections alone, with the old wires kept, was not tried.
 - Of the 15 DRC windows that the ECO's shapes touch, sign-off's DRC run judged 4 with no marker in a judged rule; the runs with seeds 2 and 3 had not ended when this README was written, so 11 stand unjudged (K4).
 - The count of answers owed holds the drop for a store of up to six cycles, not for every latency.
