@@ -334,4 +334,4 @@ The plan for a spare-cell base and one metal-only ECO on it was read once agains
      - medium
      - The ECO's record lists the windows that its shapes touch. The release runs the DRC check with two further seeds of the command, and the record says which of those windows were judged and which never were. The ECO stage stops on any router or antenna violation.
      - The DRC runs listed in the ECO's record.
-     - open: the ECO's shapes touch 15 windows. The DRC check of release run r32 judged 4 of them with no marker in a judged rule, and its runs with seeds 2 and 3 had not ended when the record was written, so 11 windows stand unjudged (runs/r31_r32_release_1_4.rst)
+     - open: the ECO's shapes touch 15 windows. The DRC check of release run r32 judged 4 of them and its run with seed 2 one of the same 4, with no marker in a judged rule. The run with seed 3 had not ended when the record was written, so 11 windows stand unjudged (runs/r31_r32_release_1_4.rst)

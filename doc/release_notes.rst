@@ -79,7 +79,7 @@ Open items of 1.4
 ~~~~~~~~~~~~~~~~~
 
 - The ECO changes 12 mask layers, every signal layer from V1 to M7, where the plan aimed at the fewest. The router reroutes each touched net whole, and the reset copy that the ECO's two NOR2s join, with the read valid and grant nets, carries most of the shapes on M5 to M7. Routing only the new connections on M2 to M4, with the old wires kept, was not tried.
-- Of the 15 DRC windows of 10 um that the ECO's shapes touch, 11 were judged by none of the DRC runs that ended. Sign-off's own run judged 4, and the runs with seeds 2 and 3 had not ended when the record was written (run r32).
+- Of the 15 DRC windows of 10 um that the ECO's shapes touch, 11 were judged by none of the DRC runs that ended. Sign-off's own run judged 4 and the run with seed 2 one of the same 4, and the run with seed 3 had not ended when the record was written (run r32).
 - The count of Gram answers owed has two bits, so the drop holds for a store of up to six cycles, not for every latency. No run owes three answers at once, since the planted store is two cycles late.
 - The swap keeps less than 80 ps on 133 report registers, which rpt_ready's select holds at 32.8 ps, and on two SRAM look-ahead registers, which the other requesters hold at 66.1 ps; both were under 80 ps before the swap.
 - The base's port-register skew after the tree, with estimated wires, is 41.6 ps on the est\_ registers against the limit of 41.7 ps. Sign-off reads 12.3 ps on the routed block.

@@ -14,7 +14,7 @@ Each run is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of one commi
      - base SIGNOFF PASS, 29 checks passing; ECO SIGNOFF FAIL with coverage and mutants in error on the stray-answer bench, 28 checks passing; every project check of both passing; stopped during the DRC run of seed 2
    * - r32
      - ae2b31b
-     - base SIGNOFF PASS, 29 checks passing; ECO SIGNOFF FAIL with coverage and mutants in error on the stray-answer bench's last line, 28 checks passing; every project check of both passing; the runs with seeds 2 and 3 had not ended when the records were written
+     - base SIGNOFF PASS, 29 checks passing; ECO SIGNOFF FAIL with coverage and mutants in error on the stray-answer bench's last line, 28 checks passing; every project check of both passing; the ECO's DRC with seed 2 passing, with seed 3 not ended when the records were written
 
 Both runs built the same databases: 8_vt.def with the SHA-256 f97508dc3113103b4754b89c3d285d7bcda74e0e4bd1c23eb908f4f3fcf75dca and 9_eco.def with 2b3059b2ba89a13f0bf470971592f99d98b2a2d84ec46fc73299237974bab66f, as layout B3 of run r30.
 
@@ -109,4 +109,10 @@ No whole sign-off has judged the stray-answer bench as it ends from commit 4945a
 
 Lines were covered at 99.33% and branches at 98.45%. The benches caught 29 of 30 mutants drawn over all modules (96.7%) and 20 of 20 in control logic. The survivor of release 1.3's draw that kept gram_rvalid stuck at 1 in the dispatch's gram_load is caught now, and hypothesis_scale's survivor remains. This is a partial run and does not sign the ECO off.
 
-The ECO's DRC check with seeds 2 and 3, the last steps of r32, had not ended when this record was written. The DRC run of sign-off itself judged 4 of the 15 windows that the ECO's shapes touch, (10,12), (11,11), (13,12) and (15,13), with no marker in a judged rule, and 11 stand unjudged by it.
+The DRC run of sign-off itself judged 4 of the 15 windows that the ECO's shapes touch, (10,12), (11,11), (13,12) and (15,13), with no marker in a judged rule. The run with seed 2, one of the last steps of r32, passed (``PASS  drc  3 of 3 items passed``, 88 windows) and judged only (13,12) of them. The run with seed 3 had not ended when this record was written. ``scripts/eco_record.py`` over the first two runs:
+
+.. code-block:: text
+
+   drc run build/signoff/csi_engine_eco/drc: 88 windows judged; of the touched windows judged 4: (10,12) (11,11) (13,12) (15,13); never judged 11: ...
+   drc run build/signoff/csi_engine_eco_drc_seed2/drc: 88 windows judged; of the touched windows judged 1: (13,12); never judged 14: ...
+   touched windows judged by no DRC run: 11: (10,11) (11,10) (12,10) (12,11) (13,10) (13,11) (14,10) (14,11) (14,12) (15,10) (15,12)

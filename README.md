@@ -30,7 +30,7 @@ Every figure below comes from release run r32, `make signoff SIGNOFF_ARGS=--reco
 | SRAMs at idle | their Liberty power no more than their leakage | 0.773 mW, all leakage | 0.773 mW, all leakage | check-power |
 | SRAM clock slew | 60 ps | 23.4 ps at most at SS | the same | sign-off clocks |
 | factor recurrence | 7 cycles | 7 cycles | 7 cycles | check-recurrence |
-| DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule, the deck on 88 of 437 windows, and on the ECO with two more seeds (4 of the 15 windows that the ECO touches judged by sign-off's own run; the runs with seeds 2 and 3 had not ended when this README was written); LVS passes with the GDS's metal traced to the cells' pins | the same GDS | sign-off drc, lvs |
+| DRC and LVS | no class of error beyond a stock block's | no marker in a judged rule, the deck on 88 of 437 windows, and on the ECO with two more seeds (sign-off's own run judged 4 of the 15 windows that the ECO touches and the run with seed 2 one of the same 4, both with no marker in a judged rule; the run with seed 3 had not ended when this README was written); LVS passes with the GDS's metal traced to the cells' pins | the same GDS | sign-off drc, lvs |
 | scan | full scan, shift at 100 MHz | 16 chains, 15,284 flops with the 114 spare flops, every chain flushed on both netlists | the same | scan-check, sign-off slack |
 | port arcs against 1.3 | arcs moved by more than 2 ps listed; mean register arrival within 5 ps of 1.3's (282.1 ps at SS, 172.1 ps at FF) | 1,920 arcs moved by more than 2 ps (1,037 at SS, 883 at FF), listed by make; core_clk's mean register arrival 280.4 ps at SS (-1.7 ps) and 170.2 ps at FF (-1.9 ps), cfg_clk's +2.2 and +1.2 ps | the same arcs | check-release-views |
 | modem's margins | at the clocking that the integration notes state | every margin positive at 833 ps: the least are the rpt\_ outputs' hold, 35.3 ps at FF, and est\_ inputs' setup, 70.5 ps at SS; rpt_ready's setup 80.9 ps at SS (release 1.3: 54.8 ps) | every margin positive | check-release-views (scripts/modem_margins.py) |
@@ -59,7 +59,7 @@ Closed:
 Open:
 - The ECO's coverage and mutants checks (signoff/pending): the stray-answer bench that ends on BENCH PASS (commit 4945a23) passed both in a run of those checks alone (83.3% of all and 95.0% of control mutants by the locked bench alone), but no whole release run has judged it. A `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a commit at or after 4945a23 is the step that remains to sign release 1.4 off.
 - The ECO changes 12 mask layers, V1 to M7, because the router reroutes each touched net whole. A route of the new connections alone, with the old wires kept, was not tried.
-- Of the 15 DRC windows that the ECO's shapes touch, sign-off's DRC run judged 4 with no marker in a judged rule; the runs with seeds 2 and 3 had not ended when this README was written, so 11 stand unjudged (K4).
+- Of the 15 DRC windows that the ECO's shapes touch, sign-off's DRC run judged 4 and the run with seed 2 one of those 4, with no marker in a judged rule; the run with seed 3 had not ended when this README was written, so 11 stand unjudged (K4).
 - The count of answers owed holds the drop for a store of up to six cycles, not for every latency.
 - The swap keeps less than 80 ps on the report formatter's registers (32.8 ps, held by rpt_ready's select) and on two SRAM look-ahead registers (66.1 ps), both under 80 ps before the swap.
 - The base's est\_ port-register skew after the tree, with estimated wires, is 41.6 ps against 41.7 ps. The routed block reads 12.3 ps in sign-off.
