@@ -37,4 +37,4 @@ r30 B1,6b0b8ce,3,base with 57 spare clusters and release 1.3's swap: to 8_vt; EC
 r30 B2,5b52e15,3,base with rpt_ready's hold margin and the swap's control margin: to 8_vt and the ECO; sign-off slack passes and electrical fails on one slew,13.8 (flow),0,13.2 (flow FF),3 tracks at global route (none short),0,not run,103447,17353,222.4 x 185.2,r30_spare_base_and_eco.rst
 r30 B3,47d8ecc,3,base with port drivers kept from the swap: to 8_vt and the ECO (built again by r31),13.8 (flow),0,13.2 (flow FF),3 tracks at global route (none short),0,not run,103447,17353,222.4 x 185.2,r30_spare_base_and_eco.rst
 r31,47d8ecc,3,release 1.4: base and ECO with GDS and views; base SIGNOFF PASS; ECO SIGNOFF FAIL on coverage and mutants (stray-answer bench); every project check of both,19.5 (sign-off),0,13.2 (sign-off FF),3 tracks at global route (none short),0,0,103447,17477,222.4 x 185.2,r31_r32_release_1_4.rst
-r32,ae2b31b,3,release 1.4: base and ECO with GDS and views; base SIGNOFF PASS; ECO SIGNOFF FAIL on coverage and mutants (the bench's last line); every project check of both; DRC seeds not ended at the record,19.5 (sign-off),0,13.2 (sign-off FF),3 tracks at global route (none short),0,0,103447,17477,222.4 x 185.2,r31_r32_release_1_4.rst
+r32,ae2b31b,3,release 1.4: base and ECO with GDS and views; base SIGNOFF PASS; ECO SIGNOFF FAIL on coverage and mutants (the bench's last line); every project check of both; ECO DRC with seed 2 passing and seed 3 not ended at the record,19.5 (sign-off),0,13.2 (sign-off FF),3 tracks at global route (none short),0,0,103447,17477,222.4 x 185.2,r31_r32_release_1_4.rst
