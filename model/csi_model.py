@@ -502,9 +502,7 @@ class Input:
         fourth = kind == 1 and channel_beats % 4 == 3
         if kind == 1 and group >= groups:
             return ERROR_LAST
-        if last and not fourth:
-            return ERROR_LAST
-        if fourth and group == groups - 1 and not last:
+        if last != (fourth and group == groups - 1):
             return ERROR_LAST
         return 0
 

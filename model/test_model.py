@@ -492,6 +492,7 @@ def test_order_rules():
     assert model.run_detail(residuals[:13] + [(1, 0, 1, 0)])[0].error == 3
     assert model.run_detail(residuals + channels[:-1] + [(0,) + channels[-1][1:]] + ending)[0].error == 3
     assert model.run_detail(residuals + channels[:2] + [(1,) + channels[2][1:]])[0].error == 3
+    assert model.run_detail(residuals + channels[:3] + [(1,) + channels[3][1:]])[0].error == 3
 
 
 # CASE FILES
