@@ -1009,6 +1009,6 @@ The router reroutes each touched net whole, so the change reaches every layer th
 Estimator link
 --------------
 
-While no input is in progress, est_ready waits for est_valid. It rises only after est_valid has been high at a rising edge of core_clk, so the first beat of an input transfers at the third edge at which it is offered at the earliest, or the fourth when the core sleeps (see Root clock gate). It goes on waiting until that beat has passed the skid buffer, so a gap in est_valid just after the first beat can hold est_ready low for one more cycle. Within an input est_ready does not wait for est_valid, and no beat is lost either way. The estimator must therefore raise est_valid without waiting for est_ready, or the link stops. The interface specification, section "Estimator stream", gives the exact cycles.
+While no input is in progress, est_ready waits for est_valid. It rises only after est_valid has been high at a rising edge of core_clk, so the first beat of an input transfers at the third edge at which it is offered at the earliest, or the fourth when the core sleeps (see Root clock gate). It goes on waiting until that beat has passed the skid buffer, so a gap in est_valid just after the first beat can hold est_ready low for one more cycle. Within an input est_ready does not wait for est_valid, and after an input of one or two beats it can rise for one or two cycles without a new est_valid. No beat is lost either way. The estimator must therefore raise est_valid without waiting for est_ready, or the link stops. The interface specification, section "Estimator stream", gives the exact cycles.
 
 The release database is built from this RTL. Its est_valid pin ends only at the two registers named in Clocks, and once the block has waited for input for 16 cycles the whole gated tree stands still.

@@ -174,13 +174,13 @@ A residual beat carries one residual vector of a group, and a channel beat one c
 
 A beat transfers at a rising edge of core_clk at which est_valid and est_ready are both high. The sender may change est_valid and the beat in any cycle, and need not hold an offered beat until it transfers. Beats that do not transfer are ignored. est_ready is a register output, so it does not depend on est_valid in the same cycle.
 
-While no input is in progress, est_ready waits for est_valid. It stays low until est_valid has been high at a rising edge, and then rises after the next edge if the engine may take a new input, so the first beat of an input transfers at the third edge at which it is offered at the earliest. Once the engine has been idle for 16 cycles its core clock is stopped, and waking it takes one more edge, so the first beat then transfers at the fourth offered edge at the earliest. est_ready goes on waiting for est_valid until that first beat has passed the skid buffer, two edges after it transfers, so a gap in est_valid just after the first beat can hold est_ready low for a cycle. No beat is lost by it. After that, within the input, est_ready does not wait for est_valid. The sender must raise est_valid without waiting for est_ready, or the link stops.
+While no input is in progress, est_ready waits for est_valid. It stays low until est_valid has been high at a rising edge, and then rises after the next edge if the engine may take a new input, so the first beat of an input transfers at the third edge at which it is offered at the earliest. Once the engine has been idle for 16 cycles its core clock is stopped, and waking it takes one more edge, so the first beat then transfers at the fourth offered edge at the earliest. est_ready goes on waiting for est_valid until that first beat has passed the skid buffer, two edges after it transfers, so a gap in est_valid just after the first beat can hold est_ready low for a cycle. No beat is lost by it. After that, within the input, est_ready does not wait for est_valid, and after an input of one or two beats it can rise for one or two cycles without a new est_valid. The sender must raise est_valid without waiting for est_ready, or the link stops.
 
 A report's input is the sequence of beats from the first beat after the previous input's est_last up to and including the next beat with est_last. Its order and the error codes are given in the csi_engine specification, section "Stream order and errors". When a beat breaks a rule, the engine accepts and drops it and the beats after it, up to and including the first beat with est_last, and then sends an error report.
 
 est_ready is registered, so it falls one cycle after the engine decides to stop. A two-entry skid buffer holds the beats that transfer in that time. At the ports this gives two rules:
 
-- After the beat with est_last transfers, at most two more beats transfer until the selector has read the last metric word of that report (for an error report, until its beat 1 has transferred). These beats are kept, and they start the next input.
+- Once the engine starts an input, at most two beats after its est_last transfer until the selector has read the last metric word of its report (for an error report, until its beat 1 has transferred). An input of one or two beats can wait whole in the skid buffer, so up to three beats transfer between its est_last and its report's beat 1. These beats are kept, and they start the next input.
 - The selector's last metric read is not seen at the ports. It comes before beat 0 of the report is offered on rpt\_, but the next input may start transferring while the engine still forms the report's CQIs, so beats of the next input can transfer before beat 0 appears.
 
 While est_ready is low the sender loses nothing by holding est_valid high.
@@ -229,7 +229,7 @@ Addresses are byte addresses of 32-bit registers. An access to an address whose 
      - CONTROL
      - RW
      - 0x00000001
-     - bit 0 enable. While it is 0 no new report input is started. An input in progress finishes and its report is sent.
+     - bit 0 enable. While it is 0 no new report input is started. An input starts when the engine takes its first beat from the skid buffer. An input in progress finishes and its report is sent.
    * - 0x0008
      - STATUS
      - RO, W1C
@@ -249,22 +249,22 @@ Addresses are byte addresses of 32-bit registers. An access to an address whose 
      - LAST_REPORT_0
      - RO
      - 0x00000000
-     - beat 0 bits 31:0 of the last report sent
+     - beat 0 bits 31:0 of the last report sent, taken when beat 1 transfers
    * - 0x0018
      - LAST_REPORT_1
      - RO
      - 0x00000000
-     - beat 0 bits 63:32 of the last report sent
+     - beat 0 bits 63:32 of the last report sent, taken when beat 1 transfers
    * - 0x001C
      - LAST_REPORT_2
      - RO
      - 0x00000000
-     - beat 1 bits 31:0 of the last report sent
+     - beat 1 bits 31:0 of the last report sent, taken when beat 1 transfers
    * - 0x0020
      - LAST_REPORT_3
      - RO
      - 0x00000000
-     - beat 1 bits 63:32 of the last report sent
+     - beat 1 bits 63:32 of the last report sent, taken when beat 1 transfers
    * - 0x0024
      - CONFIG
      - RO
@@ -289,7 +289,7 @@ STATUS fields:
    * - 0
      - busy
      - RO
-     - the front end, the hypothesis engines or the report back end holds work
+     - the front end, the hypothesis engines or the report back end holds work, including the metric store's clear of 256 cycles that each input starts, which can outlast an error report
    * - 1
      - factor_clamp
      - W1C
@@ -323,7 +323,7 @@ Where two requests meet on one register, store or link, the outcome is the follo
    * - case
      - outcome
    * - a write to CONTROL during a report
-     - The input in progress and its report are not affected. Clearing enable stops the next input from starting. An input whose first beat transfers between the rise of cfg_req and the rise of cfg_ack may or may not start, and that order is free. Once cfg_ack is high, no new input starts while enable is 0, and at most two of its beats transfer (into the skid buffer), to start when enable returns to 1.
+     - The input in progress and its report are not affected. Clearing enable stops the next input from starting, and an input whose beats wait in the skid buffer when the write takes effect waits for enable. An input whose first beat transfers between the rise of cfg_req and the rise of cfg_ack may or may not start, and that order is free. Once cfg_ack is high, no new input starts while enable is 0, and at most two of its beats transfer (into the skid buffer), to start when enable returns to 1.
    * - a write to SCRATCH, or any read, during a report
      - no effect on the engine
    * - a STATUS bit set by the engine in the cycle that a write clears it
@@ -349,7 +349,7 @@ A core reset alone does the following:
 - It clears the input in progress, the beats in the skid buffer, the report in progress and the register file, which returns to the reset values of the register map. The next report has sequence number 0.
 - est_ready and rpt_valid are low from the first edge at which the registers see the reset until it ends. A beat that transfers on est\_ at that first edge is dropped with the input. A report whose beat 0 has transferred and whose beat 1 has not is cut, and beat 1 never appears.
 - After the reset, the first input starts with the first beat that transfers, which may be in the first cycle in which est_ready is high. Nothing from before the reset is kept.
-- The register port sees the core's reset on cfg_clk two or three edges after it starts, and for as long after it ends. While it sees it, every access ends with cfg_error and has no effect, without waiting for the core. An access whose cfg_ack has not risen within 20 ns (five cfg_clk cycles) after core_rst_n falls ends with cfg_error. An access whose cfg_ack rises earlier ends normally, and its effect is then cleared by the reset.
+- The register port sees the core's reset on cfg_clk two or three edges after it starts, and for as long after it ends. While it sees it, every access ends with cfg_error and has no effect, without waiting for the core. An access whose cfg_ack has not risen within 20 ns (five cfg_clk cycles) after core_rst_n falls ends with cfg_error. An access whose cfg_ack rises earlier ends normally, its effect then cleared by the reset, or with cfg_error once the register port sees the reset.
 - An access that starts in the first cycles after the core reset ends may end with cfg_error and no effect while the register port still sees the reset (up to three cfg_clk cycles), or normally with its effect. It never ends with stale data, and it never hangs.
 
 A cfg reset alone does the following:
@@ -357,5 +357,6 @@ A cfg reset alone does the following:
 - cfg_ack, cfg_error and cfg_rdata are 0 from the first edge at which the cfg side sees the reset until it ends. No request is taken during the reset.
 - The core domain keeps working. Inputs, reports and the register file are not affected, except by the access in flight.
 - An access in flight is either performed in the core or not. Once the core has taken it, it is completed there and its acknowledge is not passed on. If the reset withdraws the request before the core has taken it, it has no effect. The requester cannot tell which, and a write must be read back or repeated.
+- A request that the requester lowers while cfg_ack is low is withdrawn, and its cfg_ack does not rise, except for one cycle when it was due at the next edge. A request raised after a cycle with cfg_ack low is a new access, also while cfg_rst_n is still low.
 - After the reset, the register port first waits until the core's acknowledge of an earlier access is low, then takes requests. A request that is high at the end of the reset is taken as a new access, so a requester that holds cfg_req through a cfg reset gets its access performed, perhaps a second time, and acknowledged.
 - An access in the first cycle after the reset ends is served normally. It may take a few cfg_clk cycles longer while the earlier acknowledge falls.

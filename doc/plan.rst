@@ -92,7 +92,7 @@ The reciprocal square root follows "Low-Complexity Inverse Approximation for Bas
 4. Y = A_t - d1_t * floor(V / 2^e1_t) - d2_t * floor(V / 2^e2_t) - d3_t * floor(V / 2^e3_t), in units of 2^-14, with d in {-1, 0, 1} and e in 1 to 8.
 5. R = satU(round(Y * 2^k / 2^4), 16).
 
-For even a the line approximates 1 / sqrt(V / 2^14), and for odd a it approximates sqrt(2) / sqrt(V / 2^14), over the eighth of [1, 2) that t selects. The coefficients A_t, d_t and e_t are those of the table that model/rsqrt_coefficients.py generates and writes into rtl/rsqrt_coefficients_pkg.sv and model/rsqrt_table.py. For each line the generator takes the chord slope through the segment's end points, searches every combination of three shifted terms for the one whose slope error is least, and sets A_t to centre the error band over every V of the segment. Ties go to the fewest non-zero terms, then to the smaller shifts compared in ascending order, then to a positive term. A_t is the midpoint of the largest and smallest exact offset over the 2,048 values of V in the segment, rounded half up. An unused term has d = 0 and e = 1. Over every D, R lies within 0.23% of 1 / sqrt(D * 2^-11).
+For even a the line approximates 1 / sqrt(V / 2^14), and for odd a it approximates sqrt(2) / sqrt(V / 2^14), over the eighth of [1, 2) that t selects. The coefficients A_t, d_t and e_t are those of the table that model/rsqrt_coefficients.py generates and writes into rtl/rsqrt_coefficients_pkg.sv and model/rsqrt_table.py. For each line the generator takes the chord slope through the segment's end points, searches every combination of three shifted terms for the one whose slope error is least, and sets A_t to centre the error band over every V of the segment. Ties go to the fewest non-zero terms, then to the smaller shifts compared in ascending order, then to a positive term. A_t is the midpoint of the largest and smallest exact offset over the 2,048 values of V in the segment, rounded half up. The paper leaves the offset of the three-term line open, and this centred A_t is the bit-exact definition. An unused term has d = 0 and e = 1. Over every D, R lies within 0.23% of 1 / sqrt(D * 2^-11).
 
 Covariance and normalization
 ----------------------------
@@ -403,18 +403,18 @@ A beat transfers when est_valid and est_ready are both high at a rising edge of 
      - rule broken
    * - 1
      - group order
-     - est_group is not the group expected (residual: 0, then each group after 12 beats; channel: 0, then each group after 4 beats)
+     - est_group is not the group expected for the beat's own kind (for a residual beat, 0 and then each group after 12 residual beats, and for a channel beat, 0 and then each group after 4 channel beats)
    * - 2
      - kind order
      - a residual beat after the first channel beat, or a channel beat in the middle of a residual group, or a first channel beat before any residual group
    * - 3
      - early or late last
-     - est_last on a beat that is not the 4th of a channel group, or on the 4th beat of channel group N-1 not set, or a channel group beyond N-1
+     - est_last on any beat but the 4th beat of channel group N-1, or that beat without est_last, or a channel group beyond N-1
 
 
-The expected residual group is a 9-bit count, so a 257th residual group breaks the group rule. The first channel beat fixes N as the count of complete residual groups. On an error, the engine takes no further part of the input: it accepts and drops beats up to and including the next beat with est_last, then sends the error report. If the beat that breaks a rule carries est_last, the input ends with that beat. STATUS.input_error and the error code are set, and ERROR_COUNT counts up.
+The expected residual group is a 9-bit count, so a 257th residual group breaks the group rule. The first channel beat fixes N as the count of complete residual groups. On an error, the engine takes no further part of the input: it accepts and drops beats up to and including the next beat with est_last, then sends the error report. If the beat that breaks a rule carries est_last, the input ends with that beat. STATUS.input_error and error_code are set, and ERROR_COUNT counts up, when the engine takes the input's est_last beat from the skid buffer, before the error report is offered.
 
-After est_last the engine holds est_ready low until the selector has read the last metric word of the report. Beats already in the skid buffer are kept and start the next input.
+Once the engine has taken an input's est_last beat from the skid buffer, it holds est_ready low until the selector has read the last metric word of the report (for an error report, until its beat 1 has transferred). Beats already in the skid buffer are kept and start the next input.
 
 Registers
 ---------
@@ -631,7 +631,7 @@ The die was sized at RTL freeze from the synthesized cells, flops counted as the
 - Factor and Gram stores (fakeram_256x128, 16.7 x 84.0 um each): two face-to-face pairs flush with the south edge, the Gram pair against the keep-out's west side and the factor pair back to back with it. The left macro of each pair is mirrored so that both face a 12 um channel that holds the wrapper's read registers. The rest of the south edge, about 87 um, is the west band.
 - Metric store (fakeram_256x64, 16.7 x 42.0 um each): both macros stacked flush with the east edge above the keep-out, unmirrored, with their pins facing the MI mapper and selector to the west.
 - Pins: est\_ and scan\_ on the west edge, rpt\_ on the north edge's east half, cfg\_ on its west half, the clocks and resets on the north edge with core_clk near the middle.
-- Layers: signals on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins, with M5 straps over each SRAM joining its M4 supply pins.
+- Layers: signals on M1 to M7. Power uses M1 and M2 rails, M5, M6 and M7 straps (the M7 straps join M6 to the M8 mesh), and an M8 and M9 mesh whose M9 straps are the block's supply pins, with M5 straps over each SRAM joining its M4 supply pins.
 
 Data run from the estimator pins on the west edge through the front end in the west band and above the factor pair, to the hypothesis engines above the Gram pair, and leave from the MI mapper and selector in the north-east under the rpt\_ pins. No operand path passes the keep-out.
 
