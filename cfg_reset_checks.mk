@@ -1,0 +1,30 @@
+.PHONY: check-short-cfg-reset
+
+# SHORT CFG RESETS
+# Each scenario of the short-reset bench is built and run on its own, and every scenario goes ahead
+# after a failure. Only a run that ends with the bench's own verdict counts, so a build error or a
+# crash shows as a failure without the fault's word.
+CFG_RESET_SCENARIOS = read write early_request both_resets
+CFG_RESET_LOGS = $(BUILD)/cfg_reset
+CFG_RESET_FILES = $(SIM_MODELS) $(RTL_FILES) tb/csi_engine_tb_pkg.sv tests/cfg_reset/short_cfg_reset_tb.sv
+
+check-short-cfg-reset:
+	@mkdir -p $(CFG_RESET_LOGS)
+	@status=0; \
+	for scenario in $(CFG_RESET_SCENARIOS); do \
+	    log=$(CFG_RESET_LOGS)/$$scenario.log; \
+	    run=0; \
+	    $(call rtl_sim,short_cfg_reset_tb,$(CFG_RESET_FILES)) +scenario=$$scenario > $$log 2>&1 || run=1; \
+	    grep -a "^CFG_RESET $$scenario: [0-9]* phases run\|^CFG_RESET $$scenario: core reset seen" $$log; \
+	    if [ $$run -eq 0 ] && [ "$$(grep -a -v '^[[:space:]]*$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "PASS: short cfg reset, scenario $$scenario"; \
+	    elif grep -a -q "^BENCH FAIL" $$log; then \
+	        grep -a -m 8 "^FAILED\|^BENCH FAIL" $$log; \
+	        grep -a "^CFG_RESET $$scenario: fall after edge" $$log; \
+	        echo "CFG_RESET FAIL: scenario $$scenario (log $$log)"; status=1; \
+	    else \
+	        tail -5 $$log; \
+	        echo "FAIL: scenario $$scenario ended without a verdict (log $$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
