@@ -14,8 +14,9 @@ include tools/lanes.mk
 -include link_checks.mk
 -include survivor_checks.mk
 include gram_checks.mk
-include gram_eco_checks.mk
-include eco.mk
+include gram_stray_checks.mk
+include stream_checks.mk
+include cfg_reset_checks.mk
 
 export DESIGN PLATFORM_DIR
 
@@ -245,6 +246,7 @@ picture: $(BUILD)/3_2_place.odb
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_2_place.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
 	    PICTURE_PNG=$(BUILD)/csi_engine_placed.png openroad -no_splash -exit flow/picture.tcl
 
+# The routed block with the spare clusters highlighted, at the size of the README's picture.
 picture-routed: $(BUILD)/8_vt.odb
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_vt.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.15 \
-	    PICTURE_PNG=$(BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/8_vt.def PICTURE_POWER=0 PICTURE_RESOLUTION=0.347 \
+	    PICTURE_HIGHLIGHT='spare_c*' PICTURE_PNG=$(BUILD)/csi_engine_routed.png openroad -no_splash -exit flow/picture.tcl

@@ -88,7 +88,7 @@ equivalence-final:
 # CI
 # Every target runs, also after a failure, so that one run shows all that fails. Sign-off's function
 # checks, the longest, run beside the rest in a log of their own, which is printed once they end.
-CI_TARGETS = ci-model ci-units ci-survivors check-gram-abort check-gram-abort-eco ci-reset ci-flow ci-equivalence ci-early ci-floorplan
+CI_TARGETS = ci-model ci-units ci-survivors check-gram-abort check-gram-stray check-early-last check-short-cfg-reset ci-reset ci-flow ci-equivalence ci-early ci-floorplan
 CI_BACKGROUND = ci-signoff
 CI_BACKGROUND_LOG = build/ci_signoff.log
 CI_SIGNOFF_JOBS ?= 6
@@ -153,50 +153,32 @@ ci-floorplan:
 	exit $$status
 
 # SIGN-OFF
-# Everything from a clean checkout: the base's layout to GDS and its views, the ECO on the base and
-# its views, then the sign-off command on both databases side by side, with three jobs each to stay
-# within the machine's memory, and the project's checks of both beside them. The ECO's DRC check
-# runs again with two more seeds, and the ECO's record then lists the windows that each run judged.
-# Every step runs, also after a failure, and the count closes the run. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Everything from a clean checkout: the layout to GDS and its views, then the sign-off command and
+# the project's own checks side by side, which the machine's memory allows. Every step runs, also
+# after a failure, and the count closes the run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 3
-ECO_DRC_SEEDS = 2 3
+SIGNOFF_JOBS ?= 4
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence equivalence-final check-targets check-lanes check-views \
-                        check-release-views check-report-link check-survivors check-gram-abort check-report-gate check-root-gate \
-                        check-sram-gates check-idle-wake check-floorplan
+                        check-release-views check-report-link check-survivors check-gram-abort check-gram-stray check-early-last \
+                        check-short-cfg-reset check-report-gate check-root-gate check-sram-gates check-idle-wake check-floorplan
 
-# Under make -n the second line only prints the sign-off commands, because a line that names MAKE
+# Under make -n the second line only prints the sign-off command, because a line that names MAKE
 # runs even then.
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
-SIGNOFF_BASE = signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-SIGNOFF_ECO = signoff run signoff/csi_engine_eco.toml --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff_drc_seed = signoff run signoff/csi_engine_eco.toml --only drc --seed $(1) --out build/signoff/$(DESIGN)_eco_drc_seed$(1) -j $(SIGNOFF_JOBS)
+SIGNOFF_RUN = signoff run signoff/csi_engine.toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds views eco-views
-	@$(if $(DRY_RUN),echo "$(SIGNOFF_BASE)"; echo "$(SIGNOFF_ECO)"; \
-	 echo "then make $(RELEASE_CHECK_TARGETS) eco-checks"; \
-	 $(foreach seed,$(ECO_DRC_SEEDS),echo "$(call signoff_drc_seed,$(seed))";) exit 0;) \
+	$(MAKE) gds views
+	@$(if $(DRY_RUN),echo "$(SIGNOFF_RUN)"; echo "then make $(RELEASE_CHECK_TARGETS)"; exit 0;) \
 	status=0; \
-	$(SIGNOFF_BASE) > build/signoff_$(DESIGN).log 2>&1 & base=$$!; \
-	$(SIGNOFF_ECO) > build/signoff_$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	$(SIGNOFF_RUN) > build/signoff_$(DESIGN).log 2>&1 & run=$$!; \
 	failed=0; \
 	for target in $(RELEASE_CHECK_TARGETS); do \
 	    $(MAKE) $$target || { echo "=== $$target failed"; failed=$$((failed + 1)); }; \
 	done; \
-	$(MAKE) eco-checks || { echo "=== eco-checks failed"; failed=$$((failed + 1)); }; \
-	for seed in $(ECO_DRC_SEEDS); do \
-	    $(call signoff_drc_seed,$$seed) > build/signoff_$(DESIGN)_eco_drc_seed$$seed.log 2>&1 || \
-	        { echo "=== DRC of the ECO with seed $$seed failed"; status=1; }; \
-	    tail -2 build/signoff_$(DESIGN)_eco_drc_seed$$seed.log; \
-	done; \
-	wait $$base || { echo "=== sign-off of the base failed"; status=1; }; \
-	wait $$eco || { echo "=== sign-off of the ECO failed"; status=1; }; \
-	$(MAKE) eco-record || { echo "=== eco-record failed"; failed=$$((failed + 1)); }; \
+	wait $$run || { echo "=== sign-off failed"; status=1; }; \
 	tail -3 build/signoff_$(DESIGN).log; \
-	tail -3 build/signoff_$(DESIGN)_eco.log; \
 	echo "$$failed project checks failed"; \
 	[ $$failed -eq 0 ] || status=1; \
 	exit $$status

@@ -111,6 +111,39 @@ files = ["tests/survivors/survivor_cases_tb.sv"]
 plusargs = ["+case=second_column"]
 timescale = "1ns/1ps"
 
+# The stray-answer bench: an abort, report_begin or reset cuts a Gram read off, and the report that
+# follows must load the same words in the same cycles as a report from idle. The runs with the store
+# answering two cycles late need a planted store, so make check-gram-stray runs those on the
+# project's simulator.
+[[extra_bench]]
+top = "gram_stray_tb"
+files = ["tests/units/gram_stray_tb.sv", "tests/checkers/gram_stray_check.sv"]
+plusargs = ["+scenario=abort_begin", "+scenario=abort_begin +delay=1", "+scenario=begin_cut +cut=1",
+            "+scenario=begin_cut +delay=1 +abort_too=1", "+scenario=double", "+scenario=abort_idle",
+            "+scenario=reset_cut", "+scenario=reset_cut +delay=1", "+scenario=reset_owed",
+            "+scenario=reset_owed +delay=1"]
+timescale = "1ns/1ps"
+
+# Inputs ended by est_last on the 4th beat of channel group g, for every g below N - 1 and N = 2 to 4,
+# each followed by a valid input of one to three groups. Every report beat is compared with the
+# model's, and STATUS and ERROR_COUNT are read after each error report: one case at a time, then every
+# input back to back, then back to back under rpt_ready backpressure.
+[[extra_bench]]
+top = "early_last_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tests/stream/early_last_tb.sv"]
+plusargs = ["+test=paced", "+test=stream", "+test=backpressure"]
+timescale = "1ns/1ps"
+
+# Cfg resets of two cycles that withdraw a read of ID just before its acknowledge, swept over its
+# phase, with a read or a write of SCRATCH raised just after cfg_rst_n rises or while it is still
+# low, which must end with its own response. both_resets pulls core_rst_n low shortly before the cfg
+# reset, so that the port sees the core's reset while the withdrawn request is in REQUEST or CONFIRM.
+[[extra_bench]]
+top = "short_cfg_reset_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tests/cfg_reset/short_cfg_reset_tb.sv"]
+plusargs = ["+scenario=read", "+scenario=write", "+scenario=early_request", "+scenario=both_resets"]
+timescale = "1ns/1ps"
+
 # FAULTS
 # Mutant 107, the root enable stuck at 1 and the SRAM gates held open, planted by hand. Sign-off runs
 # the extra benches above only inside its coverage and mutants checks, where a failing run is an error
@@ -166,3 +199,54 @@ name = "second_column_saturation"
 patch = "tests/faults/second_column_saturation.patch"
 command = "make check-survivors"
 says = "SURVIVOR FAIL"
+
+# The count of Gram answers owed left out of use, and three faults of the count. Sign-off has no
+# store that answers late, so make check-gram-stray judges each on the project's simulator, with the
+# stray-answer bench also on a copy of the RTL whose Gram store answers two cycles late.
+[[fault]]
+name = "gram_answers_left_out"
+patch = "tests/faults/gram_answers_left_out.patch"
+command = "make check-gram-stray"
+says = "GRAM_STRAY_RUNS FAIL"
+
+[[fault]]
+name = "gram_count_gated"
+patch = "tests/faults/gram_count_gated.patch"
+command = "make check-gram-stray"
+says = "GRAM_STRAY_RUNS FAIL"
+
+[[fault]]
+name = "gram_reset_kept"
+patch = "tests/faults/gram_reset_kept.patch"
+command = "make check-gram-stray"
+says = "GRAM_STRAY_RUNS FAIL"
+
+[[fault]]
+name = "gram_reset_counted"
+patch = "tests/faults/gram_reset_counted.patch"
+command = "make check-gram-stray"
+says = "GRAM_STRAY_RUNS FAIL"
+
+# The code-3 term of the order check without est_last on the 4th beat of a channel group before N - 1.
+# The input ends as if complete and the engine stops with est_ready low, which no locked case reaches.
+[[fault]]
+name = "early_last_unflagged"
+patch = "tests/faults/early_last_unflagged.patch"
+command = "make check-early-last"
+says = "EARLY_LAST FAIL"
+
+# The register port without the withdrawn request: an access withdrawn at a cfg reset of two cycles
+# goes on to RESPOND and raises cfg_ack with its own response, which the next request takes.
+[[fault]]
+name = "withdrawn_ack_passed"
+patch = "tests/faults/withdrawn_ack_passed.patch"
+command = "make check-short-cfg-reset"
+says = "CFG_RESET FAIL"
+
+# REQUEST without its withdrawn branch: once the port sees the core's reset there, a withdrawn access
+# is acknowledged with cfg_error, which only both_resets reaches.
+[[fault]]
+name = "withdrawn_request_acked"
+patch = "tests/faults/withdrawn_request_acked.patch"
+command = "make check-short-cfg-reset"
+says = "CFG_RESET FAIL"
