@@ -196,9 +196,50 @@ proc unit_median {pattern} {
     return [list [median $xs] [median $ys]]
 }
 
+# A unit of fewer cells than a cluster holds follows its drivers and loads in the timing-driven
+# placement, so its clusters go nearest the mean of its cells and of the cells on their data pins.
+proc unit_point {pattern limit} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend insts $inst
+        }
+    }
+    if {[llength $insts] >= $limit} {
+        return [unit_median $pattern]
+    }
+    set points {}
+    set seen {}
+    foreach inst $insts {
+        lappend points [$inst getLocation]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[string match $pattern [$neighbour getName]] || [[$other getMTerm] getName] in {CLK SE SI} ||
+                    [dict exists $seen [$neighbour getName]]} {
+                    continue
+                }
+                dict set seen [$neighbour getName] 1
+                lappend points [$neighbour getLocation]
+            }
+        }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
 set unit_medians {}
 foreach {pattern count} $spare_dense_units {
-    lassign [unit_median $pattern] ux uy
+    lassign [unit_point $pattern [expr {[llength $cluster_cells] - 1}]] ux uy
     dict set unit_medians $pattern [list $ux $uy]
     set candidates {}
     for {set px $dense_pitch} {$px < [$core xMax]} {incr px $dense_pitch} {
@@ -220,7 +261,7 @@ foreach {pattern count} $spare_dense_units {
             incr added
         }
     }
-    puts [format "spares: %d clusters for %s, cells' median at (%.1f, %.1f) um" $added $pattern \
+    puts [format "spares: %d clusters for %s, cells at (%.1f, %.1f) um" $added $pattern \
               [expr {double($ux) / $dbu}] [expr {double($uy) / $dbu}]]
 }
 if {[llength $clusters] != $spare_clusters} {
