@@ -5,14 +5,16 @@ csi_engine is the interference-aware rank and CQI engine of the modem. It takes 
 
 The modem instantiates the block twice, once per component-carrier group. Both copies are the same layout and use the same views. We deliver GDS, a LEF abstract, Liberty timing models at SS and FF, the final netlist, its SPEF and the SDC of each mode, with a functional SDC for each speed bin.
 
-These notes cover release 1.4. It gives the block a spare-cell base and proves it with one metal-only ECO. The base is release 1.3's RTL laid out again in the same outline, with 57 clusters of spare cells placed by the flow (see Spare cells and metal-only ECOs). The ECO is a script on the base's routed database that connects spare cells by metal and vias alone, and it makes the Gram answers of reads that an abort, report_begin or a reset cut off drop by the dispatch's own state (specification, "Gram answers after a stop"). The hand-off views are the ECO database's, written from stage 9_eco in build/csi_engine_eco/, and ``make views eco-views`` builds them. The function at the ports, the pins, the keep-out, the power grid, the scan architecture and both speed bins are those of release 1.3, and the LEF is the same byte for byte. What changes for the modem:
+These notes cover release 1.5. It lays out the RTL in which the hypothesis dispatch drops the Gram answers of reads that an abort, report_begin or a reset cut off by its own state (specification, "Gram answers after a stop"), with two mends at the ports. The layout is new, in release 1.3's outline, with 57 clusters of spare cells placed by the flow (see Spare cells and metal-only ECOs). The hand-off views are written from the threshold swap (stage 8_vt) in build/csi_engine/, and ``make views`` builds them. The pins, the keep-out, the power grid, the scan architecture and both speed bins are those of release 1.3, and the LEF is the same byte for byte. What changes for the modem:
 
+- An input whose est_last comes on the 4th beat of a channel group before N-1 ends with an error report of code 3, and the engine goes on with the next input (specification, "Stream order and errors").
+- An access that the requester withdraws at a cfg reset gets no cfg_ack, but for one cycle when it was due at the next edge, and the next request gets its own response (interface specification, "Resets").
 - The port arcs, a little. The layout is new, so the paths between the pins and the registers moved, and ``make check-release-views`` lists every arc that moved by more than 2 ps against release 1.3's. The mean clock arrival of the registers is held within 5 ps of release 1.3's.
 - rpt_ready's path into the report registers, the fast bin's worst in release 1.3, no longer carries the 66 ps hold buffer that the flow's hold margin put there, so its setup margin at the modem grows.
 - The power of each copy, by the spare cells and the new layout (see Power and the release notes).
 - The scan chains, which now hold the spare flops: 114 more flops, 4 of them in chain 15.
 
-Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.4's figures are in the release notes and the README, from release run r31.
+Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.5's figures are in the release notes and the README, from release run r34.
 
 Speed bins
 ----------
@@ -55,7 +57,7 @@ The uncertainty (28 ps of setup on core_clk, 120 ps on cfg_clk, 8 ps of hold on 
 Views
 -----
 
-The hand-off views of release 1.4 are the ECO's. They are written from stage 9_eco by the same rules that write the base's from its threshold swap (stage 8_vt), and lie in build/csi_engine_eco/, which ``make eco-views`` fills. The file names below are the base's. The ECO's are the same with 9_eco in place of 8_vt. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
+The hand-off views of release 1.5 are written from the threshold swap (stage 8_vt) and lie in build/csi_engine/, which ``make views`` fills. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -975,7 +977,7 @@ Spare cells and metal-only ECOs
 
 The block carries 1,026 spare cells in 57 clusters of 18 for changes made in metal alone. The specification's section "Spare cells" gives the mix, the grids and the naming rule, and the floorplan check holds the placed design to it.
 
-.. list-table:: Spare cells of release 1.4's base
+.. list-table:: Spare cells of release 1.5
    :header-rows: 1
 
    * - clusters
@@ -997,7 +999,7 @@ The block carries 1,026 spare cells in 57 clusters of 18 for changes made in met
 
 Every spare is LVT and stays so through the threshold swap. Its inputs sit on the cluster's own tie net (spare_cNN_low, from TIELOx1 spare_cNN_tie), its outputs are open, and the gates, ties and tie nets are dont_touch. A spare flop shifts in its chain and loads its tied D in capture. At idle the spares cost about 13 uW at SS, mostly the 8 flops on the free clocks.
 
-A metal-only ECO on this block is made as flow/eco_metal.tcl makes release 1.4's:
+A metal-only ECO on this block is made as flow/eco_metal.tcl made release 1.4's on its spare-cell base. Those scripts run at commit 793d5b6 and stand outside the build from release 1.5 on, whose RTL carries that change:
 
 - The RTL change is a patch in eco/, which make applies to a copy of rtl/. Synthesis of the copy gives sign-off's reference netlist, and the ECO's gates are written by hand from the change, in the cell types of a cluster. A flop of the change takes a spare flop of the same clock as the logic it joins, since a spare flop's clock cannot be moved without changing the tree.
 - The script reads the base's routed database after the threshold swap (8_vt), finds the nets of the change by query, takes the free spares nearest to them, clears dont_touch on them and on their tie nets, and connects their pins inside an incremental global route. Every touched net loses its wires and is routed again by the detailed router. The script stops on any router or antenna violation, and on any cell added, removed, moved or changed.

@@ -681,7 +681,7 @@ The block carries spare cells so that a later fix can be made in metal alone. Th
 
 A spare cell is named spare_cNN_<kind><i>, where NN is the cluster's two-digit index, counted from south to north and then west to east, and i counts from 0 within the kind. The tie is spare_cNN_tie and drives the net spare_cNN_low.
 
-The flow places the clusters after the first global placement, before the chains are stitched and the clock tree is built. The base grid has a pitch of 25 um, with its points at 12.5 um and every 25 um after in both directions. A cluster stands at a point where it fits on the rows within 5 um of it, at least 1 um (the macro halo) from every macro and from the keep-out, and clear of the tap cells. Fixes land mostly in the control units, so the grid is tightened to 12.5 um there: each unit gets its clusters at the free points of the finer grid nearest the median of its registers after the first placement.
+The flow places the clusters after the first global placement, before the chains are stitched and the clock tree is built. The base grid has a pitch of 25 um, with its points at 12.5 um and every 25 um after in both directions. A cluster stands at a point where it fits on the rows within 5 um of it, at least 1 um (the macro halo) from every macro and from the keep-out, and clear of the tap cells. Fixes land mostly in the control units, so the grid is tightened to 12.5 um there: each unit gets its clusters at the free points of the finer grid nearest the median of its cells after the first placement. A unit of fewer cells than a cluster holds takes the mean of its cells and of the cells on their data pins instead, because the timing-driven placement pulls so few cells towards their drivers and loads.
 
 .. list-table:: Spare-cell table
    :header-rows: 1
@@ -714,9 +714,9 @@ Gram answers after a stop
 
 The dispatch reads one Gram word at a time and waits for it (read_waiting). An abort, report_begin or a reset stops the dispatch and clears read_waiting, but a read granted in that cycle or still waited for in it is answered by the store all the same. Up to release 1.3 the dispatch dropped such an answer only because the store answers two cycles after the grant and a restart takes at least three, so no new read can be waiting when it arrives.
 
-The release 1.4 ECO (the patch in eco/) makes the drop hold by the dispatch's own state, whatever the store's latency. The dispatch counts the answers owed for grants before the last cycle and registers the last cycle's grant. An answer is taken only while one answer is owed and no grant came in the last cycle, since only the last grant can be waited for and the store answers in grant order. That condition is registered (answer_ready), so gram_rvalid meets one gate more than in release 1.3. Every use of gram_rvalid in the dispatch takes the qualified answer: the bank loads, read_waiting, loaded and the Gram read of the next cycle. A reset clears the count, the grant register and answer_ready, as the store's reset drops its answers in flight.
+The dispatch makes the drop hold by its own state, whatever the store's latency. It counts the answers owed for grants before the last cycle and registers the last cycle's grant. An answer is taken only while one answer is owed and no grant came in the last cycle, since only the last grant can be waited for and the store answers in grant order. That condition is registered (answer_ready), so gram_rvalid meets one gate more than in release 1.3. Every use of gram_rvalid in the dispatch takes the qualified answer: the bank loads, read_waiting, loaded and the Gram read of the next cycle. A reset clears the count, the grant register and answer_ready, as the store's reset drops its answers in flight.
 
-.. list-table:: Registers of the ECO (hypothesis_dispatch, on the unit clock)
+.. list-table:: Registers of the answer count (hypothesis_dispatch, on the unit clock)
    :header-rows: 1
 
    * - register
@@ -743,6 +743,6 @@ The RTL was frozen at commit 3d9fe7b. Any later change needs a reason from a rep
 - The factor word's unread clamp flag is dropped (design review R23).
 - The stream input's capture register and control clock stop while the block waits for input (the idle power breakdown of run r11, design review R24).
 
-Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4). Release 1.3 drives each SRAM clock gate from a register of its macro's next-cycle enable, with each requester's request of the next cycle (design review S2).
+Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4). Release 1.3 drives each SRAM clock gate from a register of its macro's next-cycle enable, with each requester's request of the next cycle (design review S2). Release 1.5 takes the dispatch's count of Gram answers owed into rtl/ (design review K1), flags est_last on the 4th beat of a channel group before N-1 as code 3, and ends an access withdrawn at a cfg reset without cfg_ack (design review R9).
 
 At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.
