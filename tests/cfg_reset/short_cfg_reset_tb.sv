@@ -1,4 +1,14 @@
 // Testbench of cfg resets of two cycles that withdraw a register access just before its acknowledge.
+
+// Set by tests/cfg_reset/withdrawn_monitor.sv where make binds it into the register port. Sign-off's
+// runs build the design flat for their mutants, where no name inside it can be read, so they leave
+// the monitor out and the bench takes no tally of the port's states.
+package short_cfg_reset_probe;
+  bit present    = 1'b0;
+  bit in_request = 1'b0;  // withdrawn in REQUEST while the port saw the core reset, in this phase
+  bit in_confirm = 1'b0;
+endpackage
+
 module short_cfg_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -191,8 +201,6 @@ module short_cfg_reset_tb;
   // WITHDRAWN ACCESS IN THE CORE RESET
   // The port's own state is read here for the tally alone, and every check stays at the pins.
   int           edges_since_core_rise = 1000;
-  bit           withdrawn_in_request = 1'b0;  // in this phase
-  bit           withdrawn_in_confirm = 1'b0;
 
   always @(core_rst_n) edges_since_core_rise = 0;
 
@@ -211,12 +219,6 @@ module short_cfg_reset_tb;
     if (cfg_rst_n === 1'b1 && edges_since_rise < 1000) edges_since_rise++;
     if (core_rst_n === 1'b1 && edges_since_core_rise < 1000) edges_since_core_rise++;
     #(SAMPLE_NS);
-
-    if (dut.u_register_port.reset === 1'b0 && dut.u_register_port.core_in_reset === 1'b1 &&
-        dut.u_register_port.request_pin === 1'b0) begin
-      if (dut.u_register_port.state == 2'd1) withdrawn_in_request = 1'b1;
-      if (dut.u_register_port.state == 2'd2) withdrawn_in_confirm = 1'b1;
-    end
 
     if (in_reset_window()) begin
       check(cfg_ack === 1'b0 && cfg_error === 1'b0 && cfg_rdata === 32'h0,
@@ -289,9 +291,13 @@ module short_cfg_reset_tb;
              a2_edges_max);
     $display("CFG_RESET %s: %0d one-cycle acknowledges at the first edge after a withdrawal, carrying A1's response",
              scenario, withdrawn_pulses);
-    if (scenario == "both_resets") begin
+    if (scenario == "both_resets" && short_cfg_reset_probe::present) begin
       $display("CFG_RESET %s: core reset seen with the request withdrawn in %0d phases in REQUEST, %0d in CONFIRM",
                scenario, phases_request_withdrawn, phases_confirm_withdrawn);
+    end else if (scenario == "both_resets") begin
+      $display("CFG_RESET %s: the register port's states are not watched in this run", scenario);
+    end
+    if (scenario == "both_resets") begin
       $display("CFG_RESET %s: A2 ended with cfg_error in %0d phases", scenario, a2_refused);
     end
     for (int edge_index = 0; edge_index < FALL_EDGES; edge_index++) begin
@@ -309,7 +315,7 @@ module short_cfg_reset_tb;
   task automatic finish_run();
     check(phases_caught > 0, "no phase caught A1 in flight");
     if (scenario == "early_request") check(raises_in_reset > 0, "no A2 raised while cfg_rst_n was low");
-    if (scenario == "both_resets") begin
+    if (scenario == "both_resets" && short_cfg_reset_probe::present) begin
       check(phases_request_withdrawn > 0, "no phase let the port see the core reset in REQUEST with the request withdrawn");
       check(phases_confirm_withdrawn > 0, "no phase let the port see the core reset in CONFIRM with the request withdrawn");
     end
@@ -456,8 +462,8 @@ module short_cfg_reset_tb;
       phase_label = {phase_label, $sformatf(", core_rst_n low %0.1f ns earlier for %0.0f ns", lead_ns, core_pulse_ns)};
     end
     phase_failed = 1'b0;
-    withdrawn_in_request = 1'b0;
-    withdrawn_in_confirm = 1'b0;
+    short_cfg_reset_probe::in_request = 1'b0;
+    short_cfg_reset_probe::in_confirm = 1'b0;
     write = scenario == "write";
     written = 32'hA7E0_0000 | 32'(phases_run);
 
@@ -577,8 +583,8 @@ module short_cfg_reset_tb;
       phases_acknowledged++;
     end
     if (pulse_phases.size() > 0 && pulse_phases[$] == phase_label) pulses_by_edge[fall_edge]++;
-    if (withdrawn_in_request) phases_request_withdrawn++;
-    if (withdrawn_in_confirm) phases_confirm_withdrawn++;
+    if (short_cfg_reset_probe::in_request) phases_request_withdrawn++;
+    if (short_cfg_reset_probe::in_confirm) phases_confirm_withdrawn++;
     if (phase_failed) begin
       phases_failed++;
       failed_by_edge[fall_edge]++;
