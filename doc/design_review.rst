@@ -66,7 +66,7 @@ The plan was read against the requirements in three passes before design work st
      - high
      - The core's reset state crosses to cfg_clk, the cfg side ends every access with cfg_error while it sees it, and each side waits for the other's level to be low after its own reset. A request sampled low before cfg_ack rises was withdrawn at a cfg reset that has not yet reached the port, and its access ends without cfg_ack.
      - Bench runs core_reset and cfg_reset with an access in flight and an access in the first cycle after each reset, and the register block's unit test. The short cfg reset bench (``make check-short-cfg-reset``, an extra bench of sign-off): cfg resets of exactly two cycles and 50 ps swept over the phase of a read of ID that the requester withdraws at the fall, with a read and, in another run, a write of SCRATCH raised in the first cycle with cfg_rst_n high and cfg_ack low, a run with the request raised while cfg_rst_n is low, and a run with core_rst_n low shortly before, all judged at the ports. The faults withdrawn_ack_passed and withdrawn_request_acked.
-     - closed: core_reset, cfg_reset, the register unit test and the four runs of the short cfg reset bench pass (release run r35); the bench fails on both faults
+     - closed: core_reset, cfg_reset, the register unit test and the four runs of the short cfg reset bench pass (release run r36); the bench fails on both faults
    * - R10
      - At SS 100 C leakage is about ten times that at TT, so an idle ratio judged at TT passes while SS fails.
      - medium
@@ -316,13 +316,13 @@ The plan for a spare-cell base and one metal-only ECO on it was read once agains
      - high
      - The change makes the drop independent of the store's latency: the dispatch counts the answers owed for its grants and takes an answer only when it belongs to the last grant. The proving runs use a planted copy of release 1.3 whose store answers two cycles later. A reset clears the count with the rest, and a run cuts a read off with a reset.
      - ``make check-gram-stray``: check-gram-abort's runs and ten runs of the stray-answer bench on the RTL, each on the store as it is and on the store that answers late, among them resets that cut a read off and two aborts with two answers owed at once. The fault gram_answers_left_out and three faults of the count. Sign-off runs the bench as an extra bench on the store as it is.
-     - closed: every run passes on release 1.5's RTL, and release 1.3's dispatch on the late store loads the stray word in four runs; the four faults fail the check (runs/gram_stray_answers_tests.rst, runs/r33_r35_release_1_5.rst)
+     - closed: every run passes on release 1.5's RTL, and release 1.3's dispatch on the late store loads the stray word in four runs; the four faults fail the check (runs/gram_stray_answers_tests.rst, runs/r33_r36_release_1_5.rst)
    * - K2
      - The threshold swap moves cells to RVT until each path nears its margin. On release 1.2 at 941 ps the dispatch's load_group[6] kept +30.2 ps with 9 of 12 cells RVT, and the Gram gate enable +20.0 ps. A qualifier on every use of gram_rvalid adds an RVT gate of 38 to 48 ps at SS and about 10 ps of detour, 50 to 60 ps against 20 to 30, and sizing, threshold and buffering all change base layers.
      - high
      - Spare cells are LVT, and the swap leaves them so. The swap keeps about 80 ps at 833 ps on the control units' endpoints where the logic allows, and reports that margin by unit. The ECO registers its qualifier, so that gram_rvalid meets one spare OR gate more.
      - The swap's margin report by unit, the ECO stage's timing of the touched paths before and after, and sign-off's slack on the ECO database.
-     - closed: the swap keeps 80.4 ps or more on every control unit but the report formatter (32.8 ps before the swap, held by rpt_ready's select) and two SRAM look-ahead registers (66.1 ps before); the ECO's touched paths keep +96.3 ps of setup and +39.0 ps of hold, and sign-off reads +19.5 ps of setup on the ECO database, as on the base (runs r30 and r32)
+     - closed: the swap keeps 80.4 ps or more on every control unit but the report formatter (32.8 ps before the swap, held by rpt_ready's select) and two SRAM look-ahead registers (66.1 ps before); the ECO's touched paths keep +96.3 ps of setup and +39.0 ps of hold, and sign-off reads +19.5 ps of setup on the ECO database, as on the base (runs r30 and r32). On release 1.5's layout the swap keeps 80 ps or more on every control unit but the report formatter (21.0 ps), four SRAM look-ahead registers (60.2 ps) and one front sequencer register (58.3 ps), each under 80 ps before the swap (run r36)
    * - K3
      - The register port runs on cfg_clk with chain 15 to itself, and the register file's synchronizers and the wake path run on core_clk ahead of the root gate. A fix there with a spare flop behind the root gate forms an unlisted crossing or gets no edge at idle, and moving its clock pin in metal leaves it on a chain of another clock.
      - medium
@@ -334,4 +334,4 @@ The plan for a spare-cell base and one metal-only ECO on it was read once agains
      - medium
      - The ECO's record lists the windows that its shapes touch. The release runs the DRC check with two further seeds of the command, and the record says which of those windows were judged and which never were. The ECO stage stops on any router or antenna violation.
      - The DRC runs listed in the ECO's record.
-     - open: the ECO's shapes touch 15 windows. The DRC check of release run r32 judged 4 of them and its run with seed 2 one of the same 4, with no marker in a judged rule. The run with seed 3 had not ended when the record was written, so 11 windows stand unjudged (runs/r31_r32_release_1_4.rst)
+     - open: the ECO's shapes touch 15 windows. The DRC check of release run r32 judged 4 of them and its run with seed 2 one of the same 4, with no marker in a judged rule. The run with seed 3 had not ended when the record was written, so 11 windows stand unjudged (runs/r31_r32_release_1_4.rst). Release 1.5 carries the change in its RTL and has no ECO, so nothing of it is left to judge there

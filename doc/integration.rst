@@ -14,7 +14,7 @@ These notes cover release 1.5. It lays out the RTL in which the hypothesis dispa
 - The power of each copy, by the spare cells and the new layout (see Power and the release notes).
 - The scan chains, which now hold the spare flops: 114 more flops, 4 of them in chain 15.
 
-Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.5's figures are in the release notes and the README, from release run r35.
+Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.5's figures are in the release notes and the README, from release run r36.
 
 Speed bins
 ----------

@@ -1,10 +1,110 @@
 csi_engine release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is one new layout of the RTL in which the hypothesis dispatch counts the Gram answers owed for its grants, with two mends at the ports. It is the database of commit 007be25, built and judged by one ``make signoff`` run from a clean checkout of that commit, run r36, beside the locked files. Run r36 read SIGNOFF PASS with 29 checks passing, and every project check passed but the release comparison, on which make exits 1: core_clk's mean register arrival moved by +12.1 ps at SS and +6.0 ps at FF against release 1.3, where the plan allows 5 ps. That miss stands as a project row of the pending list. Run r35, on commit 92ae0f4, built the same database byte for byte and failed only sign-off's mutants check, which could not build the short cfg reset bench.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, hypothesis dispatch: the count of Gram answers owed that release 1.4 made as a metal-only ECO is now in rtl/hypothesis_dispatch.sv, so an answer is taken only when it is the last grant's, whatever the store's latency (specification, "Gram answers after a stop"; design review K1).
+- RTL, stream input: an est_last on the 4th beat of a channel group before N-1 breaks the order rule of code 3. Before, that beat passed as a good channel beat, the input ended as if it were complete, and the units waited for Gram words that never came, with est_ready low until a core reset. The reference model has the same rule (specification, "Stream order and errors").
+- RTL, register port: a request sampled low in REQUEST or CONFIRM was withdrawn, since the four-phase rules keep cfg_req high until cfg_ack rises, and the access ends without cfg_ack. Before, a cfg reset of two cycles reached the port only after the pin had risen again, and an access withdrawn at the fall was acknowledged with its own response, which the next request took. A withdrawal in the last cycle before the acknowledge still shows cfg_ack for one cycle, because the pin is registered (interface specification, "Resets"; design review R9).
+- Layout: the flow of release 1.4's base, with its spare cells, threshold swap margin and rpt_ready hold margin, on the new RTL. A control unit smaller than a cluster takes its dense clusters by the mean of its cells and of the cells on their data pins, so that the Gram store's look-ahead flops keep theirs within 25 um (specification, "Spare cells"). Release 1.4's ECO flow stands outside the build and CI and runs at commit 793d5b6.
+- Verification, outside the locked testbench and each run by sign-off as an extra bench: the early est_last bench (est_last on the 4th beat of every channel group before N-1 for N = 2 to 4, each followed by a valid input, against the model's reports), the short cfg reset bench (cfg resets of two cycles swept over an access's phase, with a read or a write of SCRATCH raised right after, and with a core reset just before) and the stray-answer bench. Each has faults that put the old RTL back, judged by ``make check-early-last``, ``make check-short-cfg-reset`` and ``make check-gram-stray`` on the project's simulator. CI runs all three.
+- Documents: the specification and the interface specification state the stream's and the register port's rules as the design gives them (release 1.5's changes to "Stream order and errors", "Estimator stream", "Resets", the register map and "Floorplan").
+
+For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.3, and the hand-off views are written from stage 8_vt in build/csi_engine/. Two behaviours at the ports change: an input whose est_last comes early in this way ends with an error report, and an access that the requester withdraws at a cfg reset gets no cfg_ack but for one cycle when it was due at the next edge. The mean clock arrival of core_clk's registers moved by +12.1 ps at SS and +6.0 ps at FF against release 1.3, beyond the plan's 5 ps, and 2,010 port arcs of the two corners moved by more than 2 ps. Every margin of the modem stays positive at 833 ps at the clocking of release 1.2's hand-off, the least being the rpt\_ outputs' setup at SS (65.0 ps) and rpt_ready's hold at FF (42.8 ps), and rpt_ready's setup margin at SS is 84.5 ps, where release 1.3 had 54.8 ps (integration notes, "Estimator link" and "Resets").
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 from its release run r27, release 1.4's base from run r32, release 1.5 from run r36, which built the database of run r35 byte for byte. SRAM figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (r27)
+     - 1.4 base (r32)
+     - 1.5 (r36)
+   * - setup slack at SS, functional mode, 833 ps
+     - +8.8 ps
+     - +19.5 ps
+     - +21.5 ps
+   * - hold slack at FF
+     - +12.8 ps
+     - +13.2 ps
+     - +13.1 ps
+   * - standard cells at idle, SS, base bin (941 ps)
+     - 2.002 mW (11.4%), limit 13.5%
+     - 1.995 mW (11.0%)
+     - 1.911 mW (10.7%)
+   * - standard cells at full load, SS, base bin
+     - 17.539 mW
+     - 18.088 mW, limit 18.559 mW
+     - 17.824 mW
+   * - one report per slot, SS, fast and base bin
+     - 38.6%, 43.0%
+     - 38.4%, 42.8%
+     - 38.2%, 42.6%
+   * - SLVT share
+     - 8.42%
+     - 7.86%
+     - 6.76%
+   * - gated flops
+     - 99.22% (15,052 of 15,170)
+     - 99.18% (15,158 of 15,284)
+     - 99.18% (15,162 of 15,288)
+   * - mean clock arrival of core_clk's registers
+     - 282.1 ps at SS, 172.1 ps at FF
+     - 280.4 ps at SS, 170.2 ps at FF
+     - 294.2 ps at SS, 178.1 ps at FF
+   * - synthesized cells
+     - 103,447
+     - 103,447
+     - 103,321
+   * - placed cells, cell area (sign-off)
+     - 121,654, 17,305 um2
+     - 122,950, 17,477 um2
+     - 122,795, 17,453 um2
+   * - static drop at SS
+     - 1.15% (7.2 mV)
+     - 1.17% (7.4 mV)
+     - 1.14% (7.2 mV)
+   * - spare cells
+     - none
+     - 1,026 in 57 clusters, 114 of them flops
+     - the same
+   * - LEF
+     - release 1.2's byte for byte
+     - release 1.3's byte for byte
+     - release 1.3's byte for byte
+
+Open items of 1.5
+~~~~~~~~~~~~~~~~~
+
+- core_clk's mean register arrival misses the plan's 5 ps against release 1.3 (+12.1 ps at SS, +6.0 ps at FF), since the tree builder gave this placement 13 levels where the layout before the spare rule had 12. check-release-views fails on it, and it stands as the project row port_arrival_aim of the pending list.
+- A withdrawal in the last cycle before the acknowledge still shows cfg_ack for one cycle, because the pin is registered.
+- The short cfg reset sweep never sees an acknowledge at the 7th edge, late resolution of a synchronizer, a request raised at other points of the cycle, estimator traffic or pulses longer than two cycles. The early est_last cases cover N = 2 to 4 and no early est_last together with another error.
+- Assertions of mi_mapper and report_control fire before the reset in Verilator runs from a random start state, since they are guarded by the synchronized reset alone.
+- The threshold swap keeps less than 80 ps on the report formatter's registers (21.0 ps), four SRAM look-ahead registers (60.2 ps) and one front sequencer register (58.3 ps), all under 80 ps before the swap.
+- The count of Gram answers owed holds the drop for a store of up to six cycles.
+- No metal-only ECO has been made on this database. Release 1.4's ECO scripts stay as they ran at commit 793d5b6.
+- Mutant survivor 23 of the draw over all modules, hypothesis_scale's rounding bit, as in release 1.3.
+- The open items of 1.3 stand: the rank-1 rounding constant and the SRAM look-ahead terms that no locked run catches, and survivors 22 and 23.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is built and signed off from a clean checkout of commit c5547f6 with ``make signoff SIGNOFF_ARGS=--record``, as run r27 did. Release 1.4's base and ECO databases are built from commit 793d5b6 by the same command. Its release run r32, on commit ae2b31b, signed the base off and not the ECO. The older releases are built as the section of release 1.3 says.
+
 Release 1.4
 -----------
 
-Release 1.4 gives the block a spare-cell base and proves it with one metal-only ECO. It has two databases, as releases 1.0 and 1.1 had. The base is release 1.3's RTL laid out again in the same outline with 57 clusters of spare cells. The ECO database, the hand-off, is a script on the base's routed database that connects 20 of those spares by metal and vias alone, so that a Gram answer of a read that an abort, report_begin or a reset cut off is dropped by the dispatch's own state, whatever the store's latency. Both are built and judged by one ``make signoff`` run from a clean checkout of commit ae2b31b, run r32, beside the locked files. Run r32 read SIGNOFF PASS on the base and SIGNOFF FAIL on the ECO, whose coverage and mutants checks stopped in error because the ECO's stray-answer bench ended its runs on its checker's summary line and not on BENCH PASS. Every other check of both databases passed, and every project check of both. Release 1.4 is therefore not signed off: the two checks of the ECO stand in the pending list, and the bench that ends on BENCH PASS (commit 4945a23) has not been judged by a whole sign-off. Release 1.3 stays buildable and signed off from commit c5547f6.
+Release 1.4 gives the block a spare-cell base and proves it with one metal-only ECO. It has two databases, as releases 1.0 and 1.1 had. The base is release 1.3's RTL laid out again in the same outline with 57 clusters of spare cells. The ECO database, the hand-off, is a script on the base's routed database that connects 20 of those spares by metal and vias alone, so that a Gram answer of a read that an abort, report_begin or a reset cut off is dropped by the dispatch's own state, whatever the store's latency. Both are built and judged by one ``make signoff`` run from a clean checkout of commit ae2b31b, run r32, beside the locked files. Run r32 read SIGNOFF PASS on the base and SIGNOFF FAIL on the ECO, whose coverage and mutants checks stopped in error because the ECO's stray-answer bench ended its runs on its checker's summary line and not on BENCH PASS. Every other check of both databases passed, and every project check of both. Release 1.4 is therefore not signed off, and it was not released: the work was set aside for the two defects that release 1.5 mends, and release 1.5 carries the ECO's change in its RTL.
 
 What changed
 ~~~~~~~~~~~~
@@ -85,11 +185,6 @@ Open items of 1.4
 - The base's port-register skew after the tree, with estimated wires, is 41.6 ps on the est\_ registers against the limit of 41.7 ps. Sign-off reads 12.3 ps on the routed block.
 - The stray-answer runs with the late store run on the project's simulator alone, since they need a planted store.
 - The open items of 1.3 stand: the rank-1 rounding constant and the SRAM look-ahead terms that no locked run catches, and survivors 22 and 23.
-
-Building releases 1.0 to 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is built and signed off from a clean checkout of commit c5547f6 with ``make signoff SIGNOFF_ARGS=--record``, as run r27 did. The older releases are built as the section of release 1.3 says.
 
 Release 1.3
 -----------

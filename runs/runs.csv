@@ -38,3 +38,9 @@ r30 B2,5b52e15,3,base with rpt_ready's hold margin and the swap's control margin
 r30 B3,47d8ecc,3,base with port drivers kept from the swap: to 8_vt and the ECO (built again by r31),13.8 (flow),0,13.2 (flow FF),3 tracks at global route (none short),0,not run,103447,17353,222.4 x 185.2,r30_spare_base_and_eco.rst
 r31,47d8ecc,3,release 1.4: base and ECO with GDS and views; base SIGNOFF PASS; ECO SIGNOFF FAIL on coverage and mutants (stray-answer bench); every project check of both,19.5 (sign-off),0,13.2 (sign-off FF),3 tracks at global route (none short),0,0,103447,17477,222.4 x 185.2,r31_r32_release_1_4.rst
 r32,ae2b31b,3,release 1.4: base and ECO with GDS and views; base SIGNOFF PASS; ECO SIGNOFF FAIL on coverage and mutants (the bench's last line); every project check of both; ECO DRC with seed 2 passing and seed 3 not ended at the record,19.5 (sign-off),0,13.2 (sign-off FF),3 tracks at global route (none short),0,0,103447,17477,222.4 x 185.2,r31_r32_release_1_4.rst
+r33 A,working tree before 46a4ee9,3,release 1.5's first layout with the register port's pin mask: to 8_vt and views; sign-off slack and electrical pass; floorplan check fails on the Gram store's dense cluster (25.0 um),20.1 (sign-off),0,13.2 (sign-off FF),2 tracks at global route (none short),0,not run,103309 (synthesis),17588 (flow),222.4 x 185.2,r33_r36_release_1_5.rst
+r33 B,46a4ee9,3,release 1.5's RTL: to 8_vt and views; floorplan check fails as in A,19.0 (flow),0,13.7 (flow FF),2 tracks at global route (none short),0,not run,103327 (synthesis),17595 (flow),222.4 x 185.2,r33_r36_release_1_5.rst
+r33 C,92ae0f4,3,release 1.5 with the spare rule for small units: to 8_vt and views; floorplan check 50 of 50,16.6 (flow),0,12.9 (flow FF),5 tracks at global route (none short),0,not run,103327 (synthesis),17597 (flow),222.4 x 185.2,r33_r36_release_1_5.rst
+r34,222c86e,3,release run of r33 B's database: stopped once r33 B's floorplan failure was known,,,,2 tracks at global route (none short),0,not run,,,222.4 x 185.2,r33_r36_release_1_5.rst
+r35,92ae0f4,3,release 1.5: r33 C's database with GDS and views; SIGNOFF FAIL on mutants alone (the short cfg reset bench did not build flat); every project check but check-release-views (core_clk's mean arrival +12.1 ps at SS),21.5 (sign-off),0,13.1 (sign-off FF),5 tracks at global route (none short),0,0,103321,17453,222.4 x 185.2,r33_r36_release_1_5.rst
+r36,007be25,3,release 1.5: the database of r35 byte for byte with GDS and views; SIGNOFF PASS; every project check but check-release-views (core_clk's mean arrival +12.1 ps at SS),21.5 (sign-off),0,13.1 (sign-off FF),5 tracks at global route (none short),0,0,103321,17453,222.4 x 185.2,r33_r36_release_1_5.rst
