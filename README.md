@@ -74,7 +74,7 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the survivor cases, the Gram abort and stray-answer checks, the early est_last and short cfg reset benches, the floorplan check with the spare-cell table and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (@@CI@@) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the survivor cases, the Gram abort and stray-answer checks, the early est_last and short cfg reset benches, the floorplan check with the spare-cell table and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (.ci/run passed in a clean clone of commit 007be25 in 705 s, with HOME unset) |
 | `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (66 minutes in run r36, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make equivalence`, `make equivalence-final` | the placed and the final netlist against the RTL |
