@@ -9,7 +9,7 @@ These notes cover release 1.5. It lays out the RTL in which the hypothesis dispa
 
 - An input whose est_last comes on the 4th beat of a channel group before N-1 ends with an error report of code 3, and the engine goes on with the next input (specification, "Stream order and errors").
 - An access that the requester withdraws at a cfg reset gets no cfg_ack, but for one cycle when it was due at the next edge, and the next request gets its own response (interface specification, "Resets").
-- The port arcs, a little. The layout is new, so the paths between the pins and the registers moved, and ``make check-release-views`` lists every arc that moved by more than 2 ps against release 1.3's. The mean clock arrival of the registers is held within 5 ps of release 1.3's.
+- The port arcs, a little. The layout is new, so the paths between the pins and the registers moved, and ``make check-release-views`` lists every arc that moved by more than 2 ps against release 1.3's. The mean clock arrival of core_clk's registers moved by +12.1 ps at SS and +6.0 ps at FF against release 1.3's (release run r36), beyond the plan's aim of 5 ps, and every modem margin stays positive (see Margins at the modem's register clocking).
 - rpt_ready's path into the report registers, the fast bin's worst in release 1.3, no longer carries the 66 ps hold buffer that the flow's hold margin put there, so its setup margin at the modem grows.
 - The power of each copy, by the spare cells and the new layout (see Power and the release notes).
 - The scan chains, which now hold the spare flops: 114 more flops, 4 of them in chain 15.
