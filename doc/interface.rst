@@ -357,6 +357,6 @@ A cfg reset alone does the following:
 - cfg_ack, cfg_error and cfg_rdata are 0 from the first edge at which the cfg side sees the reset until it ends. No request is taken during the reset.
 - The core domain keeps working. Inputs, reports and the register file are not affected, except by the access in flight.
 - An access in flight is either performed in the core or not. Once the core has taken it, it is completed there and its acknowledge is not passed on. If the reset withdraws the request before the core has taken it, it has no effect. The requester cannot tell which, and a write must be read back or repeated.
-- A request that the requester lowers while cfg_ack is low is withdrawn, and its cfg_ack does not rise, except for one cycle when it was due at the next edge. A request raised after a cycle with cfg_ack low is a new access, also while cfg_rst_n is still low.
+- A request that the requester lowers while cfg_ack is low is withdrawn, and its cfg_ack does not rise. A request raised after a cycle with cfg_ack low is a new access, also while cfg_rst_n is still low.
 - After the reset, the register port first waits until the core's acknowledge of an earlier access is low, then takes requests. A request that is high at the end of the reset is taken as a new access, so a requester that holds cfg_req through a cfg reset gets its access performed, perhaps a second time, and acknowledged.
 - An access in the first cycle after the reset ends is served normally. It may take a few cfg_clk cycles longer while the earlier acknowledge falls.
