@@ -34,3 +34,34 @@ check-short-cfg-reset:
 	    fi; \
 	done; \
 	exit $$status
+
+# LATE WITHDRAWAL
+# A read of ID withdrawn at a cfg reset in the cycle before its acknowledge, followed at once by a
+# request of SCRATCH, with the core running or held in its reset. Each scenario is built and run on
+# its own, every scenario goes ahead after a failure, and only a log that ends with the bench's
+# verdict counts.
+LATE_WITHDRAW_SCENARIOS = read write core_reset_read core_reset_write
+LATE_WITHDRAW_LOGS = $(BUILD)/late_withdraw
+LATE_WITHDRAW_FILES = $(SIM_MODELS) $(RTL_FILES) tb/csi_engine_tb_pkg.sv tests/cfg_reset/late_withdraw_tb.sv
+
+.PHONY: check-late-withdraw
+check-late-withdraw:
+	@mkdir -p $(LATE_WITHDRAW_LOGS)
+	@status=0; \
+	for scenario in $(LATE_WITHDRAW_SCENARIOS); do \
+	    log=$(LATE_WITHDRAW_LOGS)/$$scenario.log; \
+	    run=0; \
+	    $(call rtl_sim,late_withdraw_tb,$(LATE_WITHDRAW_FILES)) +scenario=$$scenario > $$log 2>&1 || run=1; \
+	    grep -a "^LATE_WITHDRAW $$scenario: undisturbed\|^LATE_WITHDRAW $$scenario: [0-9]* phases run" $$log; \
+	    if [ $$run -eq 0 ] && [ "$$(grep -a -v '^[[:space:]]*$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "PASS: late withdrawal, scenario $$scenario"; \
+	    elif grep -a -q "^BENCH FAIL" $$log; then \
+	        grep -a -m 8 "^FAILED\|^BENCH FAIL" $$log; \
+	        echo "LATE_WITHDRAW FAIL: scenario $$scenario (log $$log)"; status=1; \
+	    else \
+	        tail -5 $$log; \
+	        echo "scenario $$scenario ended without a verdict"; \
+	        echo "LATE_WITHDRAW FAIL: scenario $$scenario (log $$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -88,7 +88,7 @@ equivalence-final:
 # CI
 # Every target runs, also after a failure, so that one run shows all that fails. Sign-off's function
 # checks, the longest, run beside the rest in a log of their own, which is printed once they end.
-CI_TARGETS = ci-model ci-units ci-survivors check-gram-abort check-gram-stray check-early-last check-short-cfg-reset ci-reset ci-flow ci-equivalence ci-early ci-floorplan
+CI_TARGETS = ci-model ci-units ci-survivors check-gram-abort check-gram-stray check-early-last check-short-cfg-reset check-late-withdraw ci-reset ci-flow ci-equivalence ci-early ci-floorplan
 CI_BACKGROUND = ci-signoff
 CI_BACKGROUND_LOG = build/ci_signoff.log
 CI_SIGNOFF_JOBS ?= 6
@@ -160,7 +160,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE_CHECK_TARGETS = scan-check reset-check reset-check-netlist equivalence equivalence-final check-targets check-lanes check-views \
                         check-release-views check-report-link check-survivors check-gram-abort check-gram-stray check-early-last \
-                        check-short-cfg-reset check-report-gate check-root-gate check-sram-gates check-idle-wake check-floorplan
+                        check-short-cfg-reset check-late-withdraw check-report-gate check-root-gate check-sram-gates check-idle-wake check-floorplan
 
 # Under make -n the second line only prints the sign-off command, because a line that names MAKE
 # runs even then.

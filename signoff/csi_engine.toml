@@ -144,6 +144,15 @@ files = ["tb/csi_engine_tb_pkg.sv", "tests/cfg_reset/short_cfg_reset_tb.sv"]
 plusargs = ["+scenario=read", "+scenario=write", "+scenario=early_request", "+scenario=both_resets"]
 timescale = "1ns/1ps"
 
+# A read of ID withdrawn at a cfg reset of two cycles whose fall is swept over the cycle before its
+# acknowledge, with a read or a write of SCRATCH raised in the first cycle after the edge that samples
+# the withdrawal, with the core running and with the core held in its reset.
+[[extra_bench]]
+top = "late_withdraw_tb"
+files = ["tb/csi_engine_tb_pkg.sv", "tests/cfg_reset/late_withdraw_tb.sv"]
+plusargs = ["+scenario=read", "+scenario=write", "+scenario=core_reset_read", "+scenario=core_reset_write"]
+timescale = "1ns/1ps"
+
 # FAULTS
 # Mutant 107, the root enable stuck at 1 and the SRAM gates held open, planted by hand. Sign-off runs
 # the extra benches above only inside its coverage and mutants checks, where a failing run is an error
@@ -250,3 +259,19 @@ name = "withdrawn_request_acked"
 patch = "tests/faults/withdrawn_request_acked.patch"
 command = "make check-short-cfg-reset"
 says = "CFG_RESET FAIL"
+
+# The withdrawn term read from request_pin alone, as in release 1.5: the edge that first samples the
+# withdrawal still raises cfg_ack, and the next request takes it.
+[[fault]]
+name = "withdrawal_sampled_late"
+patch = "tests/faults/withdrawal_sampled_late.patch"
+command = "make check-late-withdraw"
+says = "LATE_WITHDRAW FAIL"
+
+# IDLE's refusal during the core reset on request_pin alone, which only the runs with the core held in
+# its reset reach.
+[[fault]]
+name = "idle_refusal_unsampled"
+patch = "tests/faults/idle_refusal_unsampled.patch"
+command = "make check-late-withdraw"
+says = "LATE_WITHDRAW FAIL"
