@@ -77,7 +77,7 @@ $(BUILD)/3_1_scan.odb: $(BUILD)/3_1_scan.key
 	    $(LAYOUT_RUN) $(BUILD)/logs/3_1_scan.log flow/scan.tcl
 
 $(BUILD)/3_2_place.key: $(BUILD)/3_1_scan.odb FORCE
-	$(call content_key,$< flow/place.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc)
+	$(call content_key,$< flow/place.tcl flow/spare_clocks.tcl $(LAYOUT_SCRIPTS) constraints/func.sdc)
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.key
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -703,7 +703,7 @@ The flow places the clusters after the first global placement, before the chains
 
 Each cell is placed on a site of its row, in the row's orientation, with status FIXED, so that neither placement, repair nor the clock tree moves it. The gates, the ties and the tie nets are dont_touch, so no repair resizes, buffers or removes them. The flops are not, because the tree builder must reconnect their clock pins and is refused on a dont_touch cell. A metal-only change therefore clears dont_touch on a gate and on its tie net before it reconnects the gate's pins. The threshold swap leaves every cell named spare\_ at LVT, since a metal-only change can neither resize nor re-threshold it.
 
-The spare flops are scan flops of the chains of their own clock. They are stitched by location with the rest, their SE comes from the scan enable tree, and they shift like every SDFH, inverting through QN. In capture each loads the tied-low D. The flops behind the root gate shift because scan_en holds the gate open, and the flops on the free core_clk share chains 0 to 14 with the always-on registers.
+The spare flops are scan flops of the chains of their own clock. They are stitched by location with the rest, their SE comes from the scan enable tree, and they shift like every SDFH, inverting through QN. In capture each loads the tied-low D. The flops behind the root gate shift because scan_en holds the gate open, and the flops on the free core_clk share chains 0 to 14 with the always-on registers. The wake logic is only six flops, and the timing-driven placement can carry them more than a grid pitch from where the first placement put them, so the placement stage chooses the two free core_clk clusters again, nearest the wake logic's final median, and moves the clock pins of the flops that change between the free and the gated clock. Both shift in chains 0 to 14, so the chains stay as stitched.
 
 At idle the gated flops and every spare gate cost only leakage, 7.6 uW for the 1,026 cells at SS (0.8 uW at TT). The 4 flops on the free core_clk and the 4 on cfg_clk see every clock edge, which costs 4.4 uW and 0.9 uW of clock-pin power at SS at 833 ps and 4 ns (5.4 and 1.1 uW at TT). With the leakage that is about 13 uW at SS, 0.6% of release 1.3's idle power of 2.0 mW. While the core runs, the 106 gated flops see every edge too and add about 0.12 mW at SS. These figures are a power report on the routed spare-cell layout before the threshold swap, with its extracted parasitics and every net but the clocks held still.
 
@@ -743,6 +743,6 @@ The RTL was frozen at commit 3d9fe7b. Any later change needs a reason from a rep
 - The factor word's unread clamp flag is dropped (design review R23).
 - The stream input's capture register and control clock stop while the block waits for input (the idle power breakdown of run r11, design review R24).
 
-Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4). Release 1.3 drives each SRAM clock gate from a register of its macro's next-cycle enable, with each requester's request of the next cycle (design review S2). Release 1.5 takes the dispatch's count of Gram answers owed into rtl/ (design review K1), flags est_last on the 4th beat of a channel group before N-1 as code 3, and ends an access withdrawn at a cfg reset without cfg_ack (design review R9).
+Release 1.1 changed the frozen RTL only through patches that make applied to a copy. They added the SRAM clock gates to the store wrapper (design review R25). Release 1.2 changes rtl/ itself: the SRAM clock gates move into the store wrapper, and the root clock gate, its wake logic and the always-on registers go in (design review P1 to P4). Release 1.3 drives each SRAM clock gate from a register of its macro's next-cycle enable, with each requester's request of the next cycle (design review S2). Release 1.5 takes the dispatch's count of Gram answers owed into rtl/ (design review K1), flags est_last on the 4th beat of a channel group before N-1 as code 3, and ends an access withdrawn at a cfg reset without cfg_ack (design review R9). Release 1.6 reads the withdrawal from cfg_req as sampled at the edge as well, so that a request withdrawn in the cycle before its acknowledge gets no cfg_ack either.
 
 At freeze, with MAC_LANES = 3, synthesis gives 99,664 cells and 14,737 registers (run r09). Counted as the tools count them, the cells with their flops as scan twins, the taps and the six SRAMs come to 54% of a core of 222.372 x 185.220 um (1.2:1, 41,188 um2), which is the block's outline. The keep-out is 46.305 um on a side, a quarter of the east edge.

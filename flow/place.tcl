@@ -21,6 +21,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+source [file join [file dirname [info script]] spare_clocks.tcl]
 
 # TIMING
 # SS corner with scan flops, clock gates, derates and uncertainty, before the clock tree.
