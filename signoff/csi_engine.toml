@@ -1,10 +1,10 @@
 include = "signoff/csi_engine.limits.toml"
 design = "design.json"
-# Every tool time-out three times over. In release run r23, under the load of the whole run, the rtl
-# check left its first reading of the RTL after 85 minutes for a second one that pairs no register of
-# an unpacked array, and failed. Run alone with this setting on the same database it kept to the first
-# reading and passed (run r24).
-patience = 3
+# Every tool time-out six times over. Under the load of a whole release run the rtl check can leave
+# its first reading of the RTL for a second one that pairs no register of an unpacked array, and
+# fail: in run r23 after 85 minutes, and in run r38, with the time-outs tripled, after 26 minutes.
+# Run alone on r23's database with the time-outs tripled it kept to the first reading and passed.
+patience = 6
 
 [files]
 synth = "build/csi_engine/synth.v"
