@@ -64,9 +64,9 @@ The plan was read against the requirements in three passes before design work st
    * - R9
      - A core reset alone erases a write that the cfg side has seen acknowledged, or the core repeats a write after reset. After a one-cycle cfg reset an access can take a stale acknowledge.
      - high
-     - The core's reset state crosses to cfg_clk, the cfg side ends every access with cfg_error while it sees it, and each side waits for the other's level to be low after its own reset. A request sampled low before cfg_ack rises was withdrawn at a cfg reset that has not yet reached the port, and its access ends without cfg_ack.
-     - Bench runs core_reset and cfg_reset with an access in flight and an access in the first cycle after each reset, and the register block's unit test. The short cfg reset bench (``make check-short-cfg-reset``, an extra bench of sign-off): cfg resets of exactly two cycles and 50 ps swept over the phase of a read of ID that the requester withdraws at the fall, with a read and, in another run, a write of SCRATCH raised in the first cycle with cfg_rst_n high and cfg_ack low, a run with the request raised while cfg_rst_n is low, and a run with core_rst_n low shortly before, all judged at the ports. The faults withdrawn_ack_passed and withdrawn_request_acked.
-     - closed: core_reset, cfg_reset, the register unit test and the four runs of the short cfg reset bench pass (release run r36); the bench fails on both faults
+     - The core's reset state crosses to cfg_clk, the cfg side ends every access with cfg_error while it sees it, and each side waits for the other's level to be low after its own reset. A request sampled low before cfg_ack rises was withdrawn at a cfg reset that has not yet reached the port, and its access ends without cfg_ack, also when the withdrawal is first sampled at the edge at which cfg_ack was due.
+     - Bench runs core_reset and cfg_reset with an access in flight and an access in the first cycle after each reset, and the register block's unit test. The short cfg reset bench (``make check-short-cfg-reset``, an extra bench of sign-off): cfg resets of exactly two cycles and 50 ps swept over the phase of a read of ID that the requester withdraws at the fall, with a read and, in another run, a write of SCRATCH raised in the first cycle with cfg_rst_n high and cfg_ack low, a run with the request raised while cfg_rst_n is low, and a run with core_rst_n low shortly before, all judged at the ports. The late withdrawal bench (``make check-late-withdraw``, an extra bench of sign-off): a cfg reset of exactly two cycles and 50 ps whose fall is swept over the cycle before the acknowledge of a read of ID, which the requester withdraws at the fall, with a read and, in another run, a write of SCRATCH raised in the first cycle after the edge that samples the withdrawal, with the core running and with the core held in its reset. The faults withdrawn_ack_passed, withdrawn_request_acked, withdrawal_sampled_late and idle_refusal_unsampled.
+     - closed: core_reset, cfg_reset, the register unit test, the four runs of the short cfg reset bench and the four runs of the late withdrawal bench pass (release run r39); each fault fails its bench, and the late withdrawal bench fails in every phase on release 1.5's port
    * - R10
      - At SS 100 C leakage is about ten times that at TT, so an idle ratio judged at TT passes while SS fails.
      - medium

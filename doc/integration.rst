@@ -5,16 +5,16 @@ csi_engine is the interference-aware rank and CQI engine of the modem. It takes 
 
 The modem instantiates the block twice, once per component-carrier group. Both copies are the same layout and use the same views. We deliver GDS, a LEF abstract, Liberty timing models at SS and FF, the final netlist, its SPEF and the SDC of each mode, with a functional SDC for each speed bin.
 
-These notes cover release 1.5. It lays out the RTL in which the hypothesis dispatch drops the Gram answers of reads that an abort, report_begin or a reset cut off by its own state (specification, "Gram answers after a stop"), with two mends at the ports. The layout is new, in release 1.3's outline, with 57 clusters of spare cells placed by the flow (see Spare cells and metal-only ECOs). The hand-off views are written from the threshold swap (stage 8_vt) in build/csi_engine/, and ``make views`` builds them. The pins, the keep-out, the power grid, the scan architecture and both speed bins are those of release 1.3, and the LEF is the same byte for byte. What changes for the modem:
+These notes cover release 1.6. It lays out release 1.5's RTL with one mend in the register port, which now reads cfg_req as sampled at the edge as well as its registered copy, so that a request withdrawn in the cycle before its acknowledge was due gets no cfg_ack (interface specification, "Resets"). The layout is new, in release 1.3's outline, with 57 clusters of spare cells placed by the flow (see Spare cells and metal-only ECOs). The hand-off views are written from the threshold swap (stage 8_vt) in build/csi_engine/, and ``make views`` builds them. The pins, the keep-out, the power grid, the scan architecture and both speed bins are those of release 1.3, and the LEF is the same byte for byte. What changes for the modem against release 1.3:
 
 - An input whose est_last comes on the 4th beat of a channel group before N-1 ends with an error report of code 3, and the engine goes on with the next input (specification, "Stream order and errors").
-- An access that the requester withdraws at a cfg reset gets no cfg_ack, but for one cycle when it was due at the next edge, and the next request gets its own response (interface specification, "Resets").
-- The port arcs, a little. The layout is new, so the paths between the pins and the registers moved, and ``make check-release-views`` lists every arc that moved by more than 2 ps against release 1.3's. The mean clock arrival of core_clk's registers moved by +12.1 ps at SS and +6.0 ps at FF against release 1.3's (release run r36), beyond the plan's aim of 5 ps, and every modem margin stays positive (see Margins at the modem's register clocking).
-- rpt_ready's path into the report registers, the fast bin's worst in release 1.3, no longer carries the 66 ps hold buffer that the flow's hold margin put there, so its setup margin at the modem grows.
+- An access that the requester withdraws at a cfg reset never gets cfg_ack, and the next request gets its own response (interface specification, "Resets"). cfg_req now ends at the register port's handshake registers as well as at its own register, so its setup margin at the modem is 2,040.7 ps at SS.
+- The port arcs, a little. The layout is new, so the paths between the pins and the registers moved, and ``make check-release-views`` lists every arc that moved by more than 2 ps against release 1.3's, 1,918 of them. The mean clock arrival of core_clk's registers moved by +6.7 ps at SS and +4.3 ps at FF against release 1.3's (release run r39), beyond the plan's aim of 5 ps at SS, and every modem margin stays positive (see Margins at the modem's register clocking).
+- rpt_ready's path into the report registers, the fast bin's worst in release 1.3, no longer carries the 66 ps hold buffer that the flow's hold margin put there, so its setup margin at the modem grows to 100.5 ps at SS.
 - The power of each copy, by the spare cells and the new layout (see Power and the release notes).
 - The scan chains, which now hold the spare flops: 114 more flops, 4 of them in chain 15.
 
-Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.5's figures are in the release notes and the README, from release run r36.
+Release 1.3's notes follow in the sections below where nothing changed. Figures marked r23 or r27 are release 1.3's and hold for its database; release 1.6's figures are in the release notes and the README, from release run r39.
 
 Speed bins
 ----------
@@ -57,7 +57,7 @@ The uncertainty (28 ps of setup on core_clk, 120 ps on cfg_clk, 8 ps of hold on 
 Views
 -----
 
-The hand-off views of release 1.5 are written from the threshold swap (stage 8_vt) and lie in build/csi_engine/, which ``make views`` fills. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
+The hand-off views of release 1.6 are written from the threshold swap (stage 8_vt) and lie in build/csi_engine/, which ``make views`` fills. Sign-off reads the routed DEF (8_vt.def) and the GDS, writes its own netlist, extracts its own parasitics and times the committed constraints of both modes. No sign-off check reads the abstract or the timing models, so each is held to the routed block by a comparison of our own. ``make check-views`` runs both, and ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -967,7 +967,7 @@ Estimates
 
 The kit's SRAM macros (fakeram_256x128 and fakeram_256x64) have a typical-only Liberty view, which serves both corners. The constraints derate the SRAMs' cell delays by 10% (0.90 early, 1.10 late) instead of the 5% of the cells. The figures that rest on that view are estimates:
 
-- The timing of paths into and out of the SRAMs. These paths stay inside the block, since every port is registered at the edge or, for rpt_ready, ends at the report registers, so no port arc or budget above passes an SRAM.
+- The timing of paths into and out of the SRAMs. These paths stay inside the block, since every port is registered at the edge or, for rpt_ready and cfg_req, ends at the report registers or at the register port's handshake registers, so no port arc or budget above passes an SRAM.
 - The SRAM clock pins' arrival and slew, which depend on the macros' clock pin load in that view (see Clocks).
 - The SRAMs' power, which their view charges on every clock edge that reaches the macro. The gates pass only the edges of accesses, so the view charges those edges and the macros' leakage.
 - The static drop, computed with the requirements' estimates of 2.5 mW per 256x128 and 1.5 mW per 256x64 macro.
@@ -977,7 +977,7 @@ Spare cells and metal-only ECOs
 
 The block carries 1,026 spare cells in 57 clusters of 18 for changes made in metal alone. The specification's section "Spare cells" gives the mix, the grids and the naming rule, and the floorplan check holds the placed design to it.
 
-.. list-table:: Spare cells of release 1.5
+.. list-table:: Spare cells of release 1.6
    :header-rows: 1
 
    * - clusters
@@ -988,7 +988,7 @@ The block carries 1,026 spare cells in 57 clusters of 18 for changes made in met
      - core_clk behind the root gate
      - 106
      - 0 to 14
-   * - 2, by the wake logic
+   * - 2, by the wake logic at the final placement
      - core_clk ahead of the root gate
      - 4
      - 0 to 14
@@ -999,7 +999,7 @@ The block carries 1,026 spare cells in 57 clusters of 18 for changes made in met
 
 Every spare is LVT and stays so through the threshold swap. Its inputs sit on the cluster's own tie net (spare_cNN_low, from TIELOx1 spare_cNN_tie), its outputs are open, and the gates, ties and tie nets are dont_touch. A spare flop shifts in its chain and loads its tied D in capture. At idle the spares cost about 13 uW at SS, mostly the 8 flops on the free clocks.
 
-A metal-only ECO on this block is made as flow/eco_metal.tcl made release 1.4's on its spare-cell base. Those scripts run at commit 793d5b6 and stand outside the build from release 1.5 on, whose RTL carries that change:
+A metal-only ECO on this block is made as flow/eco_metal.tcl made release 1.4's on its spare-cell base. Those scripts run at commit 793d5b6 and stand outside the build from release 1.5 on, whose RTL carries that change. No ECO has been made on release 1.6's database:
 
 - The RTL change is a patch in eco/, which make applies to a copy of rtl/. Synthesis of the copy gives sign-off's reference netlist, and the ECO's gates are written by hand from the change, in the cell types of a cluster. A flop of the change takes a spare flop of the same clock as the logic it joins, since a spare flop's clock cannot be moved without changing the tree.
 - The script reads the base's routed database after the threshold swap (8_vt), finds the nets of the change by query, takes the free spares nearest to them, clears dont_touch on them and on their tie nets, and connects their pins inside an incremental global route. Every touched net loses its wires and is routed again by the detailed router. The script stops on any router or antenna violation, and on any cell added, removed, moved or changed.

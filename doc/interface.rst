@@ -8,7 +8,7 @@ This document gives what is seen at the ports. The numerics, the contents of a r
 Ports
 -----
 
-The budget is the external delay that the constraints allow outside the block, after the launching clock edge for an input and before the capturing edge for an output. Every data and handshake port except rpt_ready is registered at the block edge, with nothing but a buffer between pin and register.
+The budget is the external delay that the constraints allow outside the block, after the launching clock edge for an input and before the capturing edge for an output. Every data and handshake port except rpt_ready and cfg_req is registered at the block edge, with nothing but a buffer between pin and register. cfg_req has a register of its own as well, and also enters the register port's handshake logic at the same edge, so that a withdrawn request ends at the edge that first samples it low.
 
 .. list-table::
    :header-rows: 1

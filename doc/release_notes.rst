@@ -1,6 +1,82 @@
 csi_engine release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 is one new layout of release 1.5's RTL with one mend in the register port. It is the database of commit d4da969, built by ``make signoff`` from clean checkouts beside the locked files, release runs r38 and r39 (commit 67b288a, the same database byte for byte with six-fold time-outs). Both read SIGNOFF FAIL on the rtl check alone, with 28 checks passing, so release 1.6 is not signed off. The check left its first reading of the RTL and paired no register of an unpacked array in its second, while the equivalence checker proves the final netlist equal to the RTL, and the item stands as a tool row of the pending list. Every project check passed but the release comparison, on which make exits 1: core_clk's mean register arrival moved by +6.7 ps at SS against release 1.3, where the plan allows 5 ps, and by +4.3 ps at FF. That miss stands as a project row of the pending list.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, register port: the withdrawn term of REQUEST and CONFIRM, and IDLE's refusal while the port sees the core's reset, read cfg_req as sampled at the edge as well as its registered copy. A request withdrawn in the cycle before its acknowledge was due still raised cfg_ack for one cycle in release 1.5, with the withdrawn access's response, and a request raised in the next cycle took it as its own. Now no branch raises cfg_ack at an edge that samples cfg_req low (interface specification, "Resets"; design review R9).
+- Layout: release 1.5's flow on the new RTL. The placement stage now chooses the two spare clusters on the free core_clk again after detailed placement, nearest the wake logic's final cells, since the timing-driven placement carried the six wake flops 7 um away from where the spare stage had found them (specification, "Spare cells"; run record r37 and r38).
+- Verification, outside the locked testbench: the late withdrawal bench, with a cfg reset of two cycles whose fall is swept over the cycle before the acknowledge of a read of ID, and a read or a write of SCRATCH raised just after the edge that samples the withdrawal, with the core running and held in its reset. It runs in ``make check-late-withdraw``, in CI and as an extra bench of sign-off, and it fails in every phase on release 1.5's port. Two faults put release 1.5's terms back, one each. The short cfg reset bench's monitor counts the edge that samples the withdrawal, since the mended port leaves CONFIRM at that edge.
+- Documents: the interface specification drops the exception for a withdrawal in the last cycle, and states that cfg_req enters the handshake logic as well as its register.
+
+For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.3, and the hand-off views are written from stage 8_vt in build/csi_engine/. A request that the requester withdraws while cfg_ack is low never gets cfg_ack. cfg_req now also ends at the register port's handshake registers, so its setup margin at the modem falls to 2,040.7 ps at SS. core_clk's mean register arrival moved by +6.7 ps at SS and +4.3 ps at FF against release 1.3, and 1,918 port arcs of the two corners moved by more than 2 ps. Every margin of the modem stays positive at 833 ps at the clocking of release 1.2's hand-off, the least being rpt_ready's hold at FF (35.3 ps) and the rpt\_ outputs' setup at SS (73.2 ps).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 from its release run r36 and release 1.6 from run r39, which gave r38's figures. SRAM figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.5 (r36)
+     - 1.6 (r38)
+   * - setup slack at SS, functional mode, 833 ps
+     - +21.5 ps
+     - +22.4 ps
+   * - hold slack at FF
+     - +13.1 ps
+     - +13.7 ps
+   * - standard cells at idle, SS, base bin (941 ps)
+     - 1.911 mW (10.7%), limit 13.5%
+     - 2.035 mW (11.3%)
+   * - standard cells at full load, SS, base bin
+     - 17.824 mW, limit 18.559 mW
+     - 17.966 mW
+   * - one report per slot, SS, fast and base bin
+     - 38.2%, 42.6%
+     - 38.5%, 42.9%
+   * - SLVT share
+     - 6.76%
+     - 8.17%
+   * - gated flops
+     - 99.18% (15,162 of 15,288)
+     - the same
+   * - mean clock arrival of core_clk's registers
+     - 294.2 ps at SS, 178.1 ps at FF
+     - 288.8 ps at SS, 176.4 ps at FF
+   * - synthesized cells
+     - 103,321
+     - 102,926
+   * - placed cells
+     - 122,795
+     - 123,537
+   * - static drop at SS
+     - 1.14% (7.2 mV)
+     - 1.07% (6.8 mV)
+   * - LEF
+     - release 1.3's byte for byte
+     - the same
+
+Open items of 1.6
+~~~~~~~~~~~~~~~~~
+
+- core_clk's mean register arrival misses the plan's 5 ps against release 1.3 at SS (+6.7 ps), with 13 levels in the tree as in release 1.5. check-release-views fails on it, and it stands as the project row port_arrival_aim of the pending list.
+- Sign-off's rtl check fails on this database, in runs r38 and r39 and alone: it leaves its first reading of the RTL after its proof step writes 4 counterexamples that it does not report, and its second reading names the registers of unpacked arrays apart from the netlist's. It stands as the tool row csi_engine:rtl of the pending list, and the equivalence checker's proof of the final netlist stands in (make equivalence-final). Release 1.6 is therefore not signed off.
+- The late withdrawal bench runs one phase of core_clk against cfg_clk, raises the next request at one point of the cycle, and never sees an acknowledge at the 9th edge or a core kept running by estimator traffic. With the core in its reset the withdrawn refusal and the next one look the same at the ports, and only the monitor tells them apart. No fault takes the cfg_req term out of REQUEST alone.
+- The open items of 1.5 stand, but for the cfg_ack of a withdrawal in the last cycle: the limits of the short cfg reset and early est_last benches, the assertions that fire before the reset from a random start state in Verilator, the threshold swap's margins under 80 ps, the count of Gram answers owed for stores of up to six cycles, no metal-only ECO on this database, and survivor 23.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is built and signed off from a clean checkout of commit 007be25 with ``make signoff SIGNOFF_ARGS=--record``, as run r36 did, and release 1.3 from commit c5547f6, as run r27 did. Release 1.4's base and ECO databases are built from commit 793d5b6 by the same command. Its release run r32, on commit ae2b31b, signed the base off and not the ECO. The older releases are built as the section of release 1.3 says.
+
 Release 1.5
 -----------
 
@@ -11,12 +87,12 @@ What changed
 
 - RTL, hypothesis dispatch: the count of Gram answers owed that release 1.4 made as a metal-only ECO is now in rtl/hypothesis_dispatch.sv, so an answer is taken only when it is the last grant's, whatever the store's latency (specification, "Gram answers after a stop"; design review K1).
 - RTL, stream input: an est_last on the 4th beat of a channel group before N-1 breaks the order rule of code 3. Before, that beat passed as a good channel beat, the input ended as if it were complete, and the units waited for Gram words that never came, with est_ready low until a core reset. The reference model has the same rule (specification, "Stream order and errors").
-- RTL, register port: a request sampled low in REQUEST or CONFIRM was withdrawn, since the four-phase rules keep cfg_req high until cfg_ack rises, and the access ends without cfg_ack. Before, a cfg reset of two cycles reached the port only after the pin had risen again, and an access withdrawn at the fall was acknowledged with its own response, which the next request took. A withdrawal in the last cycle before the acknowledge still shows cfg_ack for one cycle, because the pin is registered (interface specification, "Resets"; design review R9).
+- RTL, register port: a request sampled low in REQUEST or CONFIRM was withdrawn, since the four-phase rules keep cfg_req high until cfg_ack rises, and the access ends without cfg_ack. Before, a cfg reset of two cycles reached the port only after the pin had risen again, and an access withdrawn at the fall was acknowledged with its own response, which the next request took. Release 1.6 completes the mend for a withdrawal in the last cycle before the acknowledge (interface specification, "Resets"; design review R9).
 - Layout: the flow of release 1.4's base, with its spare cells, threshold swap margin and rpt_ready hold margin, on the new RTL. A control unit smaller than a cluster takes its dense clusters by the mean of its cells and of the cells on their data pins, so that the Gram store's look-ahead flops keep theirs within 25 um (specification, "Spare cells"). Release 1.4's ECO flow stands outside the build and CI and runs at commit 793d5b6.
 - Verification, outside the locked testbench and each run by sign-off as an extra bench: the early est_last bench (est_last on the 4th beat of every channel group before N-1 for N = 2 to 4, each followed by a valid input, against the model's reports), the short cfg reset bench (cfg resets of two cycles swept over an access's phase, with a read or a write of SCRATCH raised right after, and with a core reset just before) and the stray-answer bench. Each has faults that put the old RTL back, judged by ``make check-early-last``, ``make check-short-cfg-reset`` and ``make check-gram-stray`` on the project's simulator. CI runs all three.
 - Documents: the specification and the interface specification state the stream's and the register port's rules as the design gives them (release 1.5's changes to "Stream order and errors", "Estimator stream", "Resets", the register map and "Floorplan").
 
-For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.3, and the hand-off views are written from stage 8_vt in build/csi_engine/. Two behaviours at the ports change: an input whose est_last comes early in this way ends with an error report, and an access that the requester withdraws at a cfg reset gets no cfg_ack but for one cycle when it was due at the next edge. The mean clock arrival of core_clk's registers moved by +12.1 ps at SS and +6.0 ps at FF against release 1.3, beyond the plan's 5 ps, and 2,010 port arcs of the two corners moved by more than 2 ps. Every margin of the modem stays positive at 833 ps at the clocking of release 1.2's hand-off, the least being the rpt\_ outputs' setup at SS (65.0 ps) and rpt_ready's hold at FF (42.8 ps), and rpt_ready's setup margin at SS is 84.5 ps, where release 1.3 had 54.8 ps (integration notes, "Estimator link" and "Resets").
+For integration the pins, the floorplan, the keep-out and the LEF are those of release 1.3, and the hand-off views are written from stage 8_vt in build/csi_engine/. Two behaviours at the ports change: an input whose est_last comes early in this way ends with an error report, and an access that the requester withdraws at a cfg reset gets no cfg_ack unless the withdrawal falls in the cycle before it was due, which release 1.6 mends. The mean clock arrival of core_clk's registers moved by +12.1 ps at SS and +6.0 ps at FF against release 1.3, beyond the plan's 5 ps, and 2,010 port arcs of the two corners moved by more than 2 ps. Every margin of the modem stays positive at 833 ps at the clocking of release 1.2's hand-off, the least being the rpt\_ outputs' setup at SS (65.0 ps) and rpt_ready's hold at FF (42.8 ps), and rpt_ready's setup margin at SS is 84.5 ps, where release 1.3 had 54.8 ps (integration notes, "Estimator link" and "Resets").
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,7 +163,6 @@ Open items of 1.5
 ~~~~~~~~~~~~~~~~~
 
 - core_clk's mean register arrival misses the plan's 5 ps against release 1.3 (+12.1 ps at SS, +6.0 ps at FF), since the tree builder gave this placement 13 levels where the layout before the spare rule had 12. check-release-views fails on it, and it stands as the project row port_arrival_aim of the pending list.
-- A withdrawal in the last cycle before the acknowledge still shows cfg_ack for one cycle, because the pin is registered.
 - The short cfg reset sweep never sees an acknowledge at the 7th edge, late resolution of a synchronizer, a request raised at other points of the cycle, estimator traffic or pulses longer than two cycles. The early est_last cases cover N = 2 to 4 and no early est_last together with another error.
 - Assertions of mi_mapper and report_control fire before the reset in Verilator runs from a random start state, since they are guarded by the synchronized reset alone.
 - The threshold swap keeps less than 80 ps on the report formatter's registers (21.0 ps), four SRAM look-ahead registers (60.2 ps) and one front sequencer register (58.3 ps), all under 80 ps before the swap.
@@ -95,11 +170,6 @@ Open items of 1.5
 - No metal-only ECO has been made on this database. Release 1.4's ECO scripts stay as they ran at commit 793d5b6.
 - Mutant survivor 23 of the draw over all modules, hypothesis_scale's rounding bit, as in release 1.3.
 - The open items of 1.3 stand: the rank-1 rounding constant and the SRAM look-ahead terms that no locked run catches, and survivors 22 and 23.
-
-Building earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is built and signed off from a clean checkout of commit c5547f6 with ``make signoff SIGNOFF_ARGS=--record``, as run r27 did. Release 1.4's base and ECO databases are built from commit 793d5b6 by the same command. Its release run r32, on commit ae2b31b, signed the base off and not the ECO. The older releases are built as the section of release 1.3 says.
 
 Release 1.4
 -----------

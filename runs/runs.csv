@@ -44,3 +44,8 @@ r33 C,92ae0f4,3,release 1.5 with the spare rule for small units: to 8_vt and vie
 r34,222c86e,3,release run of r33 B's database: stopped once r33 B's floorplan failure was known,,,,2 tracks at global route (none short),0,not run,,,222.4 x 185.2,r33_r36_release_1_5.rst
 r35,92ae0f4,3,release 1.5: r33 C's database with GDS and views; SIGNOFF FAIL on mutants alone (the short cfg reset bench did not build flat); every project check but check-release-views (core_clk's mean arrival +12.1 ps at SS),21.5 (sign-off),0,13.1 (sign-off FF),5 tracks at global route (none short),0,0,103321,17453,222.4 x 185.2,r33_r36_release_1_5.rst
 r36,007be25,3,release 1.5: the database of r35 byte for byte with GDS and views; SIGNOFF PASS; every project check but check-release-views (core_clk's mean arrival +12.1 ps at SS),21.5 (sign-off),0,13.1 (sign-off FF),5 tracks at global route (none short),0,0,103321,17453,222.4 x 185.2,r33_r36_release_1_5.rst
+r37 A,working tree of c20ed30,3,release 1.6's RTL: to 8_vt and views; check-release-views fails on core_clk's mean arrival (+11.5 ps at SS),11.0 (flow),0,13.4 (flow FF),,0,not run,102926 (synthesis),,222.4 x 185.2,r37_r39_release_1_6.rst
+r37,c20ed30,3,release run of r37 A's database: SIGNOFF PASS; project floorplan check fails on a free core_clk spare cluster 27.5 um from the wake logic; check-release-views fails,18.0 (sign-off),0,13.2 (sign-off FF),,0,0,102926,,222.4 x 185.2,r37_r39_release_1_6.rst
+r38 A,working tree of d4da969,3,the free core_clk clusters chosen at the end of placement: to 8_vt and views; floorplan check 50 of 50; core_clk's mean arrival +6.7 ps at SS,18.8 (flow),0,12.2 (flow FF),,0,not run,102926 (synthesis),,222.4 x 185.2,r37_r39_release_1_6.rst
+r38,d4da969,3,release 1.6: r38 A's database with GDS and views; SIGNOFF FAIL on rtl alone (second reading of the RTL); every project check but check-release-views,22.4 (sign-off),0,13.7 (sign-off FF),,0,0,102926,17495,222.4 x 185.2,r37_r39_release_1_6.rst
+r39,67b288a,3,release 1.6 with time-outs six times over: the database of r38 byte for byte; SIGNOFF FAIL on rtl alone; every project check but check-release-views,22.4 (sign-off),0,13.7 (sign-off FF),,0,0,102926,17495,222.4 x 185.2,r37_r39_release_1_6.rst

@@ -5,20 +5,20 @@ csi_engine,bench_load_end_ns,39669
 csi_engine,bench_load_start_ns,159
 csi_engine,bench_mac_lanes,3
 csi_engine,bench_report_cycles,47373
-csi_engine,cell_area_um2,17452.8
+csi_engine,cell_area_um2,17495.4
 csi_engine,core_area_um2,41067.7
 csi_engine,die_area_um2,41187.7
 csi_engine,excepted_endpoints,348
 csi_engine,exceptions,18
-csi_engine,hold_slack_ns,0.013114
+csi_engine,hold_slack_ns,0.013737
 csi_engine,max_delays_ns,5.774
 csi_engine,period_ns,0.833
-csi_engine,power_mw,28.7234
+csi_engine,power_mw,28.8483
 csi_engine,report_lane_cycles,142119
-csi_engine,setup_slack_ns,0.021478
-csi_engine,synth_cells,103321
+csi_engine,setup_slack_ns,0.022391
+csi_engine,synth_cells,102926
 csi_engine,timed_endpoints,63094
-csi_engine,wire_length_um,770023
+csi_engine,wire_length_um,765800
 csi_engine_eco,bench_idle_end_ns,59852
 csi_engine_eco,bench_idle_start_ns,39753
 csi_engine_eco,bench_load_end_ns,39669
