@@ -8,7 +8,7 @@ Release 1.6 is the current release. It is one new layout of release 1.5's RTL wi
 
 ## Targets and results
 
-Every figure below comes from release run r39, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 67b288a beside the locked files (runs/r37_r39_release_1_6.rst, excerpts in signoff/excerpts/r39_release_run.txt). Release run r38, on commit d4da969, built the same database byte for byte and gave the same figures, but sign-off's rtl check left its first reading of the RTL and failed. The figures of releases 1.0 to 1.5 are in doc/release_notes.rst.
+Every figure below comes from release run r39, `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 67b288a beside the locked files (runs/r37_r39_release_1_6.rst, excerpts in signoff/excerpts/r39_release_run.txt). The figures of releases 1.0 to 1.5 are in doc/release_notes.rst.
 
 | target (specification) | limit | fast bin, 833 ps | base bin, 941 ps | checked by |
 |---|---|---|---|---|
@@ -34,7 +34,7 @@ Every figure below comes from release run r39, `make signoff SIGNOFF_ARGS=--reco
 | port arcs against 1.3 | arcs moved by more than 2 ps listed; mean register arrival within 5 ps of 1.3's (282.1 ps at SS, 172.1 ps at FF) | 1,918 arcs moved by more than 2 ps (1,030 at SS, 888 at FF), listed by make; **core_clk's mean register arrival 288.8 ps at SS (+6.7 ps), missed**, and 176.4 ps at FF (+4.3 ps); cfg_clk's +1.1 and +0.0 ps | the same arcs | check-release-views |
 | modem's margins | at the clocking that the integration notes state | every margin positive at 833 ps: the least are rpt_ready's hold, 35.3 ps at FF, and the rpt\_ outputs' setup, 73.2 ps at SS; rpt_ready's setup 100.5 ps at SS (release 1.5: 84.5 ps) | every margin positive | check-release-views (scripts/modem_margins.py) |
 | views | LEF and Liberty within 2 ps of the block | LEF matches; every port arc of both models within 2 ps of the block | the base bin's SDC is the fast bin's with the period at 941 ps | check-views, check-period |
-| equivalence | the netlist equals the RTL | the placed and final netlists equal the RTL by the equivalence checker; sign-off's equiv and rtl pass | the same netlists | equivalence, equivalence-final, sign-off equiv and rtl |
+| equivalence | the netlist equals the RTL | the placed and final netlists equal the RTL by the equivalence checker; sign-off's equiv passes, and its rtl check fails (tool row csi_engine:rtl, see Status) | the same netlists | equivalence, equivalence-final, sign-off equiv and rtl |
 | coverage and mutants | sign-off's bounds | lines 99.3%, branches 98.6% (98.2% by the locked bench alone); mutants 96.7% of all (29 of 30) and 100% of control (20 of 20), 83.3% and 90.0% by the locked bench alone | the same | sign-off coverage, mutants |
 | sign-off | SIGNOFF PASS | **SIGNOFF FAIL on rtl alone**, 28 checks passing; rtl stands as the tool row csi_engine:rtl, with the equivalence checker's proof of the final netlist in its place | the same database | r39 |
 
@@ -42,15 +42,15 @@ Power, the static drop, the timing of paths through the SRAMs and the SRAM clock
 
 ## Status
 
-Not signed off: sign-off's rtl check fails, and one aim of the plan is missed. Release run r39 on commit 67b288a read SIGNOFF FAIL with 28 checks passing and rtl failing, as release run r38 on commit d4da969 did on the same database. The check left its first reading of the RTL and read it a second time in an optimised form that names each register of an unpacked array apart from the netlist, so 669 registers of the RTL found no partner; all 101 outputs were proved equal. It did the same alone on the database, and with every time-out six times over. The equivalence checker proves the final netlist equal to the RTL in both runs (make equivalence-final), sign-off's equiv proves it equal to the synthesized netlist, and gatesim passes. The item stands as the tool row csi_engine:rtl in signoff/pending. Every other project check passed: scan shift and the four-state reset check on the netlists, equivalence of the placed and final netlists, the target checks with both power bins, the lane-count runs, the model and view comparisons, the report link, the survivor case, the Gram abort and stray-answer checks, the early est_last, short cfg reset and late withdrawal benches, the gate checks, the idle bench and the floorplan check. check-release-views failed on core_clk's mean register arrival against release 1.3 at SS (see Open), so `make signoff` exits 1. Release run r38, on commit d4da969, built the same database byte for byte and failed only sign-off's rtl check, which left its first reading of the RTL under the run's load, and release run r37, on commit c20ed30, failed the floorplan check on a spare cluster of the free core_clk (runs/r37_r39_release_1_6.rst).
+Not signed off: sign-off's rtl check fails, and one aim of the plan is missed. Release run r39 on commit 67b288a reads SIGNOFF FAIL with 28 checks passing and rtl failing. On this database the check leaves its first reading of the RTL and reads it a second time in an optimised form that names each register of an unpacked array apart from the netlist, so 669 registers of the RTL find no partner; all 101 outputs are proved equal. The equivalence checker proves the final netlist equal to the RTL (make equivalence-final), sign-off's equiv proves it equal to the synthesized netlist, and gatesim passes. The item stands as the tool row csi_engine:rtl in signoff/pending. Every other project check passed: scan shift and the four-state reset check on the netlists, equivalence of the placed and final netlists, the target checks with both power bins, the lane-count runs, the model and view comparisons, the report link, the survivor case, the Gram abort and stray-answer checks, the early est_last, short cfg reset and late withdrawal benches, the gate checks, the idle bench and the floorplan check. check-release-views fails on core_clk's mean register arrival against release 1.3 at SS (see Open), so `make signoff` exits 1. The run record runs/r37_r39_release_1_6.rst gives the release runs of 1.6.
 
 Release 1.5 (commit 007be25, run r36) and release 1.3 (commit c5547f6, run r27) stay buildable and signed off from their commits, and release 1.4 was not released.
 
 Closed:
-- A request withdrawn in the cycle before its acknowledge (issue 32, design review R9): the register port reads cfg_req as sampled at the edge as well as its registered copy, in REQUEST's and CONFIRM's withdrawn term and in IDLE's refusal during the core reset, so no branch raises cfg_ack at an edge that samples cfg_req low. The late withdrawal bench sweeps a two-cycle cfg reset's fall over the cycle before the acknowledge of a read of ID, with a read or a write of SCRATCH raised just after the edge that samples the withdrawal, with the core running and with the core in its reset, in make check-late-withdraw and as an extra bench of sign-off. It fails in every phase on release 1.5's port, and the faults withdrawal_sampled_late and idle_refusal_unsampled each fail two of its four scenarios.
-- The integration notes give the mean clock arrival of the database they describe (issue 33).
+- The register port's acknowledge of a request withdrawn in the cycle before its acknowledge (design review R9): the port reads cfg_req as sampled at the edge as well as its registered copy, in REQUEST's and CONFIRM's withdrawn term and in IDLE's refusal during the core reset, so no branch raises cfg_ack at an edge that samples cfg_req low. The late withdrawal bench sweeps a two-cycle cfg reset's fall over the cycle before the acknowledge of a read of ID, with a read or a write of SCRATCH raised just after the edge that samples the withdrawal, with the core running and with the core in its reset, in make check-late-withdraw and as an extra bench of sign-off. It fails in every phase on release 1.5's port, and the faults withdrawal_sampled_late and idle_refusal_unsampled each fail two of its four scenarios.
+- The mean clock arrival in the integration notes: they give that of the database they describe.
 - The free core_clk spare clusters are chosen again at the end of placement, nearest the wake logic's final cells, so the floorplan check holds 50 of 50 after the timing-driven placement.
-- From release 1.5: the early est_last order check (issue 28), the withdrawn request at a short cfg reset, the Gram answer count in the RTL (design review K1), the documents of issue 29, and the spare cells (design review K3).
+- From release 1.5: the order check of an est_last on the 4th beat of a channel group before N-1, the withdrawn request at a short cfg reset, the Gram answer count in the RTL (design review K1), the specification's and interface specification's statements of the stream's and register port's rules, and the spare cells (design review K3).
 - Closure at both bins: setup, hold, port budgets, power at both bins, SLVT, gating, IR, DRC and LVS as the table gives.
 
 Open:
