@@ -68,7 +68,7 @@ Open items of 1.6
 ~~~~~~~~~~~~~~~~~
 
 - core_clk's mean register arrival misses the plan's 5 ps against release 1.3 at SS (+6.7 ps), with 13 levels in the tree as in release 1.5. check-release-views fails on it, and it stands as the project row port_arrival_aim of the pending list.
-- Sign-off's rtl check fails on this database, in runs r38 and r39 and alone: it leaves its first reading of the RTL after its proof step writes 4 counterexamples that it does not report, and its second reading names the registers of unpacked arrays apart from the netlist's. It stands as the tool row csi_engine:rtl of the pending list, and the equivalence checker's proof of the final netlist stands in (make equivalence-final). Release 1.6 is therefore not signed off.
+- Sign-off's rtl check fails on this database, in runs r38 and r39 and alone (r40): it leaves its first reading of the RTL after its proof step writes 4 counterexamples that it does not report, and its second reading names the registers of unpacked arrays apart from the netlist's. On the database of commit c20ed30, from the same RTL, it passes (r37, r42). It stands as the tool row csi_engine:rtl of the pending list, and the equivalence checker's proof of the final netlist stands in (make equivalence-final). Release 1.6 is therefore not signed off.
 - The late withdrawal bench runs one phase of core_clk against cfg_clk, raises the next request at one point of the cycle, and never sees an acknowledge at the 9th edge or a core kept running by estimator traffic. With the core in its reset the withdrawn refusal and the next one look the same at the ports, and only the monitor tells them apart. No fault takes the cfg_req term out of REQUEST alone.
 - The open items of 1.5 stand, but for the cfg_ack of a withdrawal in the last cycle: the limits of the short cfg reset and early est_last benches, the assertions that fire before the reset from a random start state in Verilator, the threshold swap's margins under 80 ps, the count of Gram answers owed for stores of up to six cycles, no metal-only ECO on this database, and survivor 23.
 

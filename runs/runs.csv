@@ -49,3 +49,6 @@ r37,c20ed30,3,release run of r37 A's database: SIGNOFF PASS; project floorplan c
 r38 A,working tree of d4da969,3,the free core_clk clusters chosen at the end of placement: to 8_vt and views; floorplan check 50 of 50; core_clk's mean arrival +6.7 ps at SS,18.8 (flow),0,12.2 (flow FF),,0,not run,102926 (synthesis),,222.4 x 185.2,r37_r39_release_1_6.rst
 r38,d4da969,3,release 1.6: r38 A's database with GDS and views; SIGNOFF FAIL on rtl alone (second reading of the RTL); every project check but check-release-views,22.4 (sign-off),0,13.7 (sign-off FF),,0,0,102926,17495,222.4 x 185.2,r37_r39_release_1_6.rst
 r39,67b288a,3,release 1.6 with time-outs six times over: the database of r38 byte for byte; SIGNOFF FAIL on rtl alone; every project check but check-release-views,22.4 (sign-off),0,13.7 (sign-off FF),,0,0,102926,17495,222.4 x 185.2,r37_r39_release_1_6.rst
+r40,3369f0b,3,release 1.6's database rebuilt (8_vt.def byte for byte) and sign-off's rtl check alone: fails as in r38 (second reading pairs no unpacked array's register),,,,,,not run,102926 (synthesis),,222.4 x 185.2,r40_r42_rtl_check.rst
+r41,3369f0b,3,the rtl check alone on r40's netlist with spare clusters c46 and c48's clocks exchanged (no layout): fails the same way,,,,,,not run,,,222.4 x 185.2,r40_r42_rtl_check.rst
+r42,c20ed30,3,r37's database rebuilt and the rtl check alone: passes (7 of 7 items),,,,,,not run,102926 (synthesis),,222.4 x 185.2,r40_r42_rtl_check.rst

@@ -1,9 +1,9 @@
 include = "signoff/csi_engine.limits.toml"
 design = "design.json"
-# Every tool time-out six times over. Under the load of a whole release run the rtl check can leave
-# its first reading of the RTL for a second one that pairs no register of an unpacked array, and
-# fail: in run r23 after 85 minutes, and in run r38, with the time-outs tripled, after 26 minutes.
-# Run alone on r23's database with the time-outs tripled it kept to the first reading and passed.
+# Every tool time-out six times over, since the rtl check runs for up to 80 minutes on this block.
+# Its failure on release 1.6's database does not follow the time-outs or the load: it fails there
+# in release runs r38 and r39 and alone in r40, and passes alone on another layout of the same RTL
+# (r42).
 patience = 6
 
 [files]
