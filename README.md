@@ -42,7 +42,7 @@ Power, the static drop, the timing of paths through the SRAMs and the SRAM clock
 
 ## Status
 
-Not signed off: sign-off's rtl check fails, and one aim of the plan is missed. Release run r39 on commit 67b288a reads SIGNOFF FAIL with 28 checks passing and rtl failing. On this database the check leaves its first reading of the RTL and reads it a second time in an optimised form that names each register of an unpacked array apart from the netlist, so 669 registers of the RTL find no partner; all 101 outputs are proved equal. It fails so alone too (run r40), and passes alone on the database of commit c20ed30, from the same RTL and synthesis (run r42, runs/r40_r42_rtl_check.rst). The equivalence checker proves the final netlist equal to the RTL (make equivalence-final), sign-off's equiv proves it equal to the synthesized netlist, and gatesim passes. The item stands as the tool row csi_engine:rtl in signoff/pending. Every other project check passed: scan shift and the four-state reset check on the netlists, equivalence of the placed and final netlists, the target checks with both power bins, the lane-count runs, the model and view comparisons, the report link, the survivor case, the Gram abort and stray-answer checks, the early est_last, short cfg reset and late withdrawal benches, the gate checks, the idle bench and the floorplan check. check-release-views fails on core_clk's mean register arrival against release 1.3 at SS (see Open), so `make signoff` exits 1. The run record runs/r37_r39_release_1_6.rst gives the release runs of 1.6.
+Not signed off: sign-off's rtl check fails, and one aim of the plan is missed (both under Open). Release run r39 on commit 67b288a reads SIGNOFF FAIL with 28 checks passing and rtl failing, which stands as the tool row csi_engine:rtl in signoff/pending. Every project check but check-release-views passed: scan shift and the four-state reset check on the netlists, equivalence of the placed and final netlists, the target checks with both power bins, the lane-count runs, the model and view comparisons, the report link, the survivor case, the Gram abort and stray-answer checks, the early est_last, short cfg reset and late withdrawal benches, the gate checks, the idle bench and the floorplan check. check-release-views fails on core_clk's mean register arrival against release 1.3 at SS, so `make signoff` exits 1. The run records runs/r37_r39_release_1_6.rst and runs/r40_r42_rtl_check.rst give the runs of 1.6.
 
 Release 1.5 (commit 007be25, run r36) and release 1.3 (commit c5547f6, run r27) stay buildable and signed off from their commits, and release 1.4 was not released.
 
@@ -55,7 +55,7 @@ Closed:
 
 Open:
 - core_clk's mean register arrival is +6.7 ps at SS against release 1.3's, where the plan holds it within 5 ps, and +4.3 ps at FF. The tree builder gave this placement 13 levels, as in release 1.5. check-release-views fails on it, so make signoff exits 1, and it stands as the project row port_arrival_aim in signoff/pending. Every margin of the modem stays positive at the clocking of release 1.2's hand-off, the least being rpt_ready's hold (35.3 ps at FF) and the rpt\_ outputs' setup (73.2 ps at SS).
-- Sign-off's rtl check on this database (tool row csi_engine:rtl): its first reading of the RTL writes 4 counterexamples that the check neither reports nor maps, and its second reading pairs no register of an unpacked array. On the database of commit c20ed30, from the same RTL, whose final netlist differs only by the timing repair's gates, it passes. The equivalence checker's proof stands in.
+- Sign-off's rtl check on this database (tool row csi_engine:rtl): its first reading of the RTL writes 4 counterexamples that the check neither reports nor maps, and its second reading names each register of an unpacked array apart from the netlist, so 669 registers of the RTL find no partner; all 101 outputs are proved equal. It fails so alone too (run r40). On the database of commit c20ed30, from the same RTL and synthesis, whose final netlist differs only by the timing repair's gates, it passes (run r42). The equivalence checker proves the final netlist equal to the RTL (make equivalence-final), sign-off's equiv proves it equal to the synthesized netlist, and gatesim passes.
 - The late withdrawal bench's limits, listed in the run record: one phase of core_clk against cfg_clk, the next request at one point of the cycle, no acknowledge at the 9th edge and no estimator traffic. With the core in its reset a withdrawn refusal and the next one look the same at the ports, and no fault takes the cfg_req term out of REQUEST alone.
 - The short cfg reset bench never sees an acknowledge at the 7th edge, late synchronizer resolution or estimator traffic, and the early est_last cases cover N = 2 to 4 only. RTL assertions of mi_mapper and report_control fire from a random start state in Verilator before the reset reaches them.
 - The threshold swap keeps less than 80 ps on the report formatter's registers, four SRAM look-ahead registers and one front sequencer register (33.6 ps, 133 of 135 under 80 ps, held by rpt_ready's select; look-ahead 64.8 ps on 2; sequencer 78.7 ps on 1), all under 80 ps before the swap.
