@@ -74,7 +74,7 @@ The tools named in tools/README.rst must be installed: synthesis, place and rout
 
 | command | result |
 |---|---|
-| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the survivor cases, the Gram abort and stray-answer checks, the early est_last, short cfg reset and late withdrawal benches, the floorplan check with the spare-cell table and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (.ci/run passed in a clean clone of commit 94238cc in 919 s, with HOME unset, 14 of 14 targets) |
+| `make ci` | the checks that CI runs: model tests, unit benches, the four-state reset check, the flow through placement, equivalence, early sign-off, the survivor cases, the Gram abort and stray-answer checks, the early est_last, short cfg reset and late withdrawal benches, the floorplan check with the spare-cell table and the period check, with sign-off's lock, design, bench, coverage and mutants checks beside them (.ci/run passed in a clean clone of commit dd093d8 in 907 s, with an empty HOME, 14 of 14 targets) |
 | `make signoff SIGNOFF_ARGS=--record` | the layout to GDS and its views, then the sign-off command and the project's checks side by side (86 minutes in run r39, on 8 threads and four sign-off jobs) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make equivalence`, `make equivalence-final` | the placed and the final netlist against the RTL |
